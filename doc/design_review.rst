@@ -1,0 +1,111 @@
+=============
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work,
+and each fault found is listed here with its fix and the test or run assigned
+to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - The request was formed from the availability of the cycle before the
+       grant, so an output freed 16 cycles after its grant, and an input
+       whose stream ends then, were seen one or two cycles late. Each cell
+       cost 17 to 18 cycles, and the full-rate workload reached only 89 to
+       94%.
+     - The request is formed from availability predicted for the grant
+       cycle, and the exact mask stays at the grant.
+     - ``+test=back_to_back`` (``tx_sop`` 16 cycles apart, no idle beat).
+       ``+test=workload`` (``throughput_pct`` 100), also at ``DESC_DEPTH`` 3
+       and 8.
+   * - R2
+     - high
+     - A link has eight slots and eight credits but only ``DESC_DEPTH``
+       descriptor entries. With an output starved of credits, cell
+       ``DESC_DEPTH + 1`` had a slot and a good header but no entry, and it
+       was lost with its credit.
+     - A pending-header FIFO per link of ``8 - DESC_DEPTH`` entries (at least
+       one). The lookup serves a link only with a free descriptor entry,
+       reserved at arbitration.
+     - ``+test=multicast``: output starved while eight cells wait on one
+       input, no loss, order kept, eight credits back, also at
+       ``DESC_DEPTH`` 3 and 8.
+   * - R3
+     - high
+     - The toggle handshake between ring and core, with either side reset
+       alone in mid-request, lost a write while answering it as done,
+       replayed an old request after reset, or ran a request on cleared data.
+     - Four-phase level handshake. Each side resets only its own flops, the
+       held data has no reset, the core-in-reset flag is synchronized into
+       the ring domain, all requests are idempotent, and the outcome of each
+       reset is specified.
+     - ``+test=resets`` at each handshake phase. Murphi message model with
+       both resets (``make model``).
+   * - R4
+     - high
+     - A clock entering at the south-west corner needs about 320 um of tree
+       to reach the north-east output registers and the table SRAMs. In RVT
+       that is 380 to 500 ps of insertion against the limit of 350 ps.
+     - Flops, clock gates and clock buffers in LVT, SLVT allowed on trunk
+       buffers. 320 ps after the tree, with 30 ps kept for routing.
+     - Insertion and skew script after the tree, and again after routing.
+   * - R5
+     - medium
+     - The table update engine used only a bank that the lookup left idle.
+       Full-rate multicast on one bank starved the update for ever, and the
+       ring, which keeps one request outstanding, stopped for all tiles.
+     - After 16 cycles of waiting the update reserves its bank for the read
+       and again for the write, through a registered mask. The response
+       follows the write.
+     - ``+test=ring``: updates under one-bank multicast, response within the
+       bound, two writes in a row to one word.
+   * - R6
+     - medium
+     - An input whose oldest multicast cell still needed one busy output kept
+       starting younger cells. The phase of other inputs' grants then hid
+       its request for that output, and the last copy waited for ever.
+     - Passing over the oldest descriptor is unlimited while its outputs lack
+       credits, and allowed once while they are only busy.
+     - ``+test=multicast``: last copy against two busy inputs, served within
+       three cell times. Murphi allocator model.
+   * - R7
+     - medium
+     - Two slots of one link can be freed in one cycle (the last beat of a
+       dropped cell and the last read of another), but ``rx_credit`` carries
+       one pulse a cycle. A credit was lost each time.
+     - An 8-bit free mask and a pending-credit counter per link.
+     - ``+test=errors``: coincident frees. Every run ends with eight credits
+       at each sender.
+   * - R8
+     - medium
+     - Registers behind clock gates that open only on a write saw no clock
+       edge during a synchronous reset, so the reachability map and the
+       counters came up unknown or kept old values.
+     - The enable of each clock gate is ORed with the synchronized reset.
+     - Four-state reset simulation. ``+test=resets``: identity map and zero
+       counters read right after a core reset in mid-traffic.
+   * - R9
+     - medium
+     - A cell cut after beat 0 in a reused slot sent the slot's previous cell
+       bit for bit, with a valid header, sequence and payload check.
+     - A cell cut before its descriptor is written is dropped. A cell cut
+       later is sent with zero words past the slot's valid-word count.
+     - ``+test=errors``: cuts at beats 1, 2 and 9 into reused slots.
+   * - R10
+     - medium
+     - Lookup arbitration and address select, from the input registers at the
+       west edge through an arbiter in the centre to the table macros, came
+       to about 1,025 ps against 909 ps.
+     - The lookup is registered at the table macros' pin edge (edge 2), and
+       the address reaches the macros in the next cycle. The header check
+       runs beside arbitration. Latency becomes 11 of 12 cycles.
+     - Placed timing at SS on the table address pins. ``+test=latency``.

@@ -1,0 +1,682 @@
+==============================
+Manganese-FE cell-switch tile
+==============================
+
+The tile ``mfe_tile`` is the switching element of the Manganese-FE fabric
+element. It has 16 input links and 16 output links, each 32 bits wide at
+1.1 GHz (35.2 Gb/s a link, 563 Gb/s a tile), and it moves 64-byte cells
+between them. A unicast cell goes to one destination. A multicast cell names a
+group, and the tile sends one copy to each output link that the group needs.
+The fabric element places eight tiles for its 128 links, and the stage between
+tiles is a separate block.
+
+A cell is written once into a buffer used by a pair of input links. Its header
+is looked up in a group table, its destinations are mapped onto output links, and
+a descriptor waits in the queue of its input link until the allocator grants it
+a set of output links. One read of the buffer then feeds all granted outputs
+through a 16 x 16 crossbar. The buffer slot is freed when the last copy has
+been read.
+
+Each copy spends a credit of its output link, as a unicast cell does.
+Replication that bypasses per-destination flow control lets a congested egress
+keep receiving multicast at full rate and hurts the traffic around it
+(Multicast Architectures in Crossbar-Based Routers, section Distributed Fabric
+Replication). Because each copy counts as a cell of its own, multicast stays
+under the same back-pressure as unicast.
+
+The tile is laid out flat on the ASAP7 kit cut to seven metals (M1 to M7). It
+is closed at the SS corner (0.63 V, 100 C) with 5% OCV, and hold is also
+checked at FF. Ports, registers, the ring protocol and the behaviour at each
+reset are specified in the document Tile interface.
+
+Cells
+=====
+
+A cell is 16 beats of 32 bits on 16 consecutive cycles. ``rx_sop`` marks beat
+0, which is the header. Beats 1 to 15 are payload, and the tile does not look at
+them. The whole cell, header included, leaves the tile bit for bit as it came
+in, so the sequence field reaches the egress device unchanged. The egress
+device restores order across links from it.
+
+.. list-table:: Header (beat 0)
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - ``mc``
+     - 1 for a multicast cell, 0 for a unicast cell
+   * - 30
+     - ``epoch``
+     - selects bitmap 0 or bitmap 1 of the group entry
+   * - 29:19
+     - ``group``
+     - multicast group (0 to 2047). A unicast cell carries its destination in
+       bits 22:19, and bits 29:23 must be zero.
+   * - 18:8
+     - ``sequence``
+     - carried unchanged
+   * - 7:0
+     - ``check``
+     - CRC-8 over bits 31:8
+
+The check is a CRC-8 with polynomial x^8 + x^2 + x + 1 and initial value 0,
+computed over bits 31:8 most significant bit first, with no final inversion.
+Two examples help when writing a sender model. A multicast cell of group 300
+in epoch 1 with sequence 5 has the header 0xC9600559. A unicast cell to
+destination 9 with sequence 0x7FF has the header 0x004FFF6B. Note that an
+all-zero word is a valid header (unicast to destination 0), so the check does
+not catch a link that is stuck at zero while ``rx_sop`` is asserted.
+
+Each group entry holds two bitmaps of 16 destinations. The control software
+rewrites the bitmap of the idle epoch and then switches the epoch bit in the
+traffic, so all stages of the fabric change tables on the same cell.
+
+Flow control is by credit, one credit per cell. Each input link has eight
+buffer slots, and its sender starts with eight credits. Each output link starts
+with eight credits (``OUT_CREDITS``, the size of the downstream buffer). The
+link timing and the credit rules are in the Tile interface, section Links.
+
+Units
+=====
+
+The easiest way into the design is to follow one cell. Take a multicast cell
+on input link 5 with group 300 in epoch 1. Link receive 5 registers beat 0,
+takes a free slot (say slot 2) from its 8-bit free mask and starts packing beat
+pairs into 64-bit words. Word ``w`` holds beat ``2w`` in bits 31:0 and beat
+``2w+1`` in bits 63:32, and it is written to buffer macro 2 (links 4 and 5) at
+address {1, 2, ``w``}, that is {link bit 0, slot, word}.
+
+Meanwhile the header wins lookup arbitration. Group 300 is 0b100101100, so the
+lookup reads half 0 (group bit 0) of word 37 (bits 10:3) in bank 2 (bits 2:1)
+and picks bitmap 1. Say the bitmap holds destinations 3 and 12. Link choice
+maps each destination onto the reachable output link with the most credits (at
+reset, destination ``d`` reaches only link ``d``), and the descriptor {slot 2,
+outputs 3 and 12} enters the queue of link 5. When outputs 3 and 12 are free
+and have credits, the allocator grants both at once. Read stream 5 reads slot
+2 word by word and sends each beat to both outputs through the crossbar. After
+word 7 has been read the slot returns to the free mask, and ``rx_credit[5]``
+pulses once.
+
+======================  =====  ==================================================
+Unit                    Count  Function
+======================  =====  ==================================================
+link receive            16     input register, header check, beat count, slot
+                               allocation from an 8-slot free mask, gearbox of
+                               two beats into a word, valid-word count per slot,
+                               pending-header FIFO, credit return through a
+                               pending-credit counter
+cell buffer             8      one 1R1W 128 x 64 macro per link pair, write mask
+                               tied on
+buffer write port       8      alternates the words of its two links into the
+                               one write port, with a one-word skid per link
+lookup                  1      16:1 round-robin over links with a waiting header
+                               and a free descriptor entry, one lookup a cycle,
+                               table read for multicast, decode for unicast
+group table             4      single-port 256 x 64 macros (banks). A word holds
+                               both bitmaps of two groups, with half = group bit
+                               0, bank = group bits 2:1, word = group bits 10:3.
+table update engine     1      register reads and masked writes of the table,
+                               done as read, merge, write
+link choice             1      16 x 16 reachability map in flops, and for each
+                               destination the reachable link with most credits
+descriptor queue        16     ``DESC_DEPTH`` entries of {slot, residual output
+                               bitmap} in arrival order
+allocator               1      one request per input, round-robin grant per
+                               output, output credit counters
+read stream             16     reads a granted cell once, a word every other
+                               cycle, and sends each beat to all granted outputs
+crossbar                1      16 x 16, 32 bits, each output holding one stream
+                               for 16 beats
+link transmit           16     output register, ``tx_sop``, credit input
+register block          1      registers, error counters, core side of the ring
+                               crossing
+ring node               1      passes ring frames on and executes this tile's
+                               requests
+======================  =====  ==================================================
+
+The RTL splits these into four units on the top level. ``mfe_ingress`` holds
+link receive, the buffer write ports, the lookup, the group table, the update
+engine and link choice. ``mfe_egress`` holds the descriptor queues, the
+allocator, the read streams, the crossbar and link transmit. ``mfe_regs`` is
+the register block and ``mfe_ring_node`` the ring node. The SRAMs, the clock
+gates and the synchronizers are used only through their wrappers
+(``mfe_sram_1r1w_128x64``, ``mfe_sram_1p_256x64``, ``mfe_clock_gate``,
+``mfe_sync`` and ``mfe_reset_sync``).
+
+The boundary between ingress and egress is worth knowing. The ingress drives
+one descriptor a cycle at most (``desc_valid``, ``desc_link``, ``desc_slot``,
+``desc_outputs``) in the cycle before edge 4, and ``desc_outputs`` always
+holds a link. The egress returns ``desc_release`` when a descriptor leaves its queue
+and ``slot_free_valid`` with ``slot_free_index`` when the last stream of a cell
+has read word 7. The ingress counts the descriptor entries it has reserved per
+link, so the egress queue cannot overflow. ``slot_word_count`` tells each
+stream how many words of the current cell a slot holds, and ``credit_count``
+gives link choice the output credit counts.
+
+Pipeline and latency
+====================
+
+The uncontended path of beat 0 is counted in core cycles from the cycle in
+which beat 0 is at the ``rx_`` pins. The requirements allow 12 cycles, and the
+design takes 11. The spare cycle is kept for a crossbar stage in case
+placement needs one.
+
+====  =====================================  ====================================
+Edge  Register or macro                      Work in the cycle before the edge
+====  =====================================  ====================================
+1     input register                         none
+2     lookup register (winning header,       lookup arbitration, with the header
+      bank reservation applied)              check beside it
+3     group table samples the address        address wires to the macro pins
+4     descriptor written                     table read, epoch and half select
+                                             (unicast: decode), destinations to
+                                             links through link choice
+5     request register                       input side of the allocator:
+                                             predicted availability, oldest
+                                             eligible descriptor, request vector
+6     grant register, credit counters        output round-robin with exact
+                                             availability, credit decrement
+7     buffer macro samples the read address  read address select
+8     read data register                     macro read
+9     phase register                         holds a stream that read one cycle
+                                             early
+10    stream beat register                   half-word select
+11    output register                        crossbar wires and 16:1 select
+====  =====================================  ====================================
+
+Each buffer macro reads one word a cycle, and its two streams take alternate
+cycles (link ``2p`` on even cycles and ``2p+1`` on odd ones). A stream granted
+on the wrong parity reads one cycle later. The phase register holds the early
+case for one cycle, so beat 0 of each stream reaches its output register a
+fixed five edges after the grant, and output cells do not overlap or leave gaps.
+
+An output link can be granted again 16 cycles after its last grant, so
+back-to-back cells leave with no idle beat. Word 0 is written at edge 4 at the
+latest and read at edge 7 at the earliest, and word ``w`` two cycles later for
+each step of ``w`` on both sides. A cut-through read therefore cannot overtake
+the write.
+
+Allocator, credits and ordering
+===============================
+
+Each input presents one request a cycle. It names the oldest descriptor that
+has an output in its residual bitmap that will be free and credited in the
+grant cycle, and it asks for all such outputs of that cell. An output that an
+older descriptor of the same input still needs is left out of the request.
+Because the request is registered a cycle ahead of the grant, it is formed from
+availability predicted for the grant cycle. An output counts as free when its
+16-cycle busy count ends by then, and an input's stream counts as idle when its
+last read is made by then.
+
+Each output arbiter grants one requesting input round-robin, masked by exact
+availability in the grant cycle. The output must be free, its credit count must
+be above zero, and the input's stream must be idle. Grant, credit decrement and
+availability form one loop of one cycle, as the requirements fix it, and only
+the 16 output arbiters and the counters sit in it. An input may win several
+outputs in one cycle, always for the same cell, and one read of the cell feeds
+them all. Granted outputs leave the residual bitmap. A descriptor leaves its
+queue when its bitmap is empty, and its slot is freed when the last stream has
+read word 7.
+
+An input may pass over its oldest descriptor without limit while none of the
+outputs that the descriptor still needs has a credit, so a stalled destination
+does not block the others. When some of those outputs have credits and are
+only busy, the input may pass over the oldest descriptor once. It then requests
+only for that descriptor until the descriptor gets a grant. Without this rule
+the last copy of a multicast cell can lose to the phase of other inputs' grants
+for ever.
+
+A link has eight slots and eight credits but only ``DESC_DEPTH`` descriptor
+entries. A header that cannot yet have an entry waits in the pending-header
+FIFO of its link, which has ``8 - DESC_DEPTH`` entries and at least one. The
+lookup serves a link only when the link has a free descriptor entry, and
+reserves the entry at arbitration. No cell inside its credits is dropped for
+lack of room. The one entry at ``DESC_DEPTH`` 8 is needed for a header that
+loses its first arbitration, since the input register is overwritten by beat 1
+in the next cycle.
+
+Freed slots return to the free mask, and each link has a pending-credit counter
+(0 to 8). Two slots of one link can be freed in one cycle (the last beat of a
+dropped cell and the last read of another cell), while ``rx_credit`` carries
+one pulse a cycle, so the counter sends the second pulse a cycle later.
+
+Cells from one input to one output link leave in arrival order. This holds
+because an input asks for an output only on behalf of its oldest descriptor
+that still needs it, and an output serves one cell at a time. Order between
+different inputs, and between the copies of one cell on different outputs, is
+not kept.
+
+Link choice refreshes its best link per destination every cycle from credit
+counts that may be up to three cycles old. It does not count cells that are
+assigned to a link but not yet granted, and ties rotate so that equal links
+split the load. A destination with no reachable link is removed from the cell.
+Two destinations that choose the same link give one copy on it.
+
+Table updates
+-------------
+
+The update engine uses a bank in a cycle when the lookup leaves that bank idle.
+After 16 cycles of waiting it reserves its bank for one cycle for the read and
+again for the write, through a mask registered a cycle ahead, so that
+multicast traffic on one bank cannot starve the ring. Each forced update takes
+two cycles from the lookup. At full load on one bank these cycles are not made
+up until the load falls, so the senders see them as a short stall of their
+credits.
+
+Sizes and margins
+=================
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay of the tree does not consume them. The SRAMs have typical views
+only, and their arcs are derated by 10%. The figures below take about 80 ps
+clock to output and 30 ps setup for an LVT scan flop at SS.
+
+==================================  ========  ===============================
+Budget                              Figure    Derivation
+==================================  ========  ===============================
+period                              909 ps    1 / 1.1 GHz
+setup uncertainty                   27.3 ps   3% of the period (hold 8 ps)
+logic and wire, flop to flop        770 ps    909 - 27.3 - 80 - 30, before
+                                              the 5% derate
+input pin to input register         410 ps    909 - 410 input delay - 27.3
+                                              - 30 setup - 30 port skew
+output register to output pin       320 ps    909 - 455 output delay - 27.3
+                                              - 30 port skew - 80
+SRAM clock to data                  240 ps    218 ps typical + 10%
+table read to descriptor, edge 4    610 ps    909 - 27.3 - 240 - 30, for the
+                                              selects, link choice and 40 to
+                                              60 um of wire to the queues
+ring ports                          5.7 ns    10 - 4.0 port delay - 0.3
+==================================  ========  ===============================
+
+All figures but the period, the uncertainty and the SRAM arc are approximate.
+
+The tightest core path is lookup arbitration (edge 1 to 2), which runs from
+the input registers in the west strip to the lookup register beside the table
+macros. With the arbiter in the centre and the address select in the same
+cycle it came to about 1,025 ps, so arbitration now ends in a register at the
+macros' pin edge and the address travels in the next cycle. Its slack is
+checked on the table address pins after placement.
+
+Cells and area
+--------------
+
+We expect about 11,500 flops at ``DESC_DEPTH`` 4. The largest groups are link
+receive (about 4,300, mostly words, counts and pending headers), the read
+streams (about 2,500), the descriptor queues (about 1,300), the buffer write
+ports (about 1,100) and the allocator (about 850). As SDFHx1 scan flops of
+0.36 um2 they take about 4,200 um2. With about 38,500 other cells at an
+average of 0.07 um2 the logic comes to about 50,000 cells and 7,000 um2. The
+sign-off ceiling is 100,000 cells, and the first synthesis gives the real
+count.
+
+Changing ``DESC_DEPTH`` moves storage between the descriptor queue (19 bits an
+entry) and the pending-header FIFO (about 17 bits an entry), so the flop count
+hardly moves across the legal range. Only the queue's selection logic grows.
+
+Credits and buffers
+-------------------
+
+On an idle tile a slot is held from beat 0 (edge 1) until word 7 has been read
+at edge 21 or 22, and its credit leaves about two cycles later, so a slot
+turns over in about 24 cycles. At full rate a link needs a new slot every 16
+cycles, and eight slots cover 128 cycles. The sender can therefore take up to
+about 100 cycles from an ``rx_credit`` pulse to the beat 0 that uses it, less
+any time its cells wait for a grant, before the link falls below full rate.
+
+An output copy is granted five cycles before its beat 0 leaves. Eight output
+credits cover 128 cycles at one cell per 16 cycles, so the egress device must
+return a credit within about 120 cycles after beat 0 to keep its link at full
+rate. A downstream tile of this design returns it in about 24 cycles when
+uncontended.
+
+Descriptor depth
+----------------
+
+At full rate the lookup is busy in each cycle (16 links, one header each 16
+cycles), so the round-robin makes a header wait at most 15 cycles. In the
+workload run (section Verification) the outputs are served back to back only
+when all inputs are granted in one common phase of the 16-cycle cell time, so
+each cell waits up to 15 cycles for that phase after its descriptor is
+written. A descriptor then lives for about 17 cycles at most, and two entries
+cover a cell waiting for its phase while the next header is reserved. The
+third entry lets an input pass over a cell whose outputs are busy and still
+take the next arrival, which is what the pass-over rule needs. Above eight
+nothing is gained, since a link cannot hold more than eight cells.
+
+Drops and errors
+================
+
++------------------------------------+---------------------+----------------------------------+
+| Case                               | Counter             | What happens                     |
++====================================+=====================+==================================+
+| header check fails                 | ``ERR_HEADER``      | cell dropped, slot freed after   |
+|                                    |                     | its last beat                    |
++------------------------------------+---------------------+----------------------------------+
+| unicast cell with bits 29:23 not   | ``ERR_DESTINATION`` | cell dropped, slot freed after   |
+| zero                               |                     | its last beat                    |
++------------------------------------+---------------------+----------------------------------+
+| destination with no reachable link | ``ERR_UNREACHABLE`` | destination removed from the     |
+|                                    |                     | cell                             |
++------------------------------------+---------------------+----------------------------------+
+| empty link set (empty bitmap, or   | ``ERR_EMPTY``       | cell dropped, slot freed after   |
+| no destination reachable)          |                     | its last beat                    |
++------------------------------------+---------------------+----------------------------------+
+| header with no free slot (sender   | ``ERR_OVERRUN``     | whole cell dropped, no slot      |
+| over its credits)                  |                     | used, no credit returned         |
++------------------------------------+---------------------+----------------------------------+
+| valid gap or new ``rx_sop`` inside | ``ERR_FRAMING``     | cell ended early, see below      |
+| a cell                             |                     |                                  |
++------------------------------------+---------------------+----------------------------------+
+
+The checks are made in the order of the table, and a cell that fails one is
+not checked further. A cell that loses all its destinations as unreachable is
+counted in both ``ERR_UNREACHABLE`` and ``ERR_EMPTY``. A dropped cell gets no
+descriptor.
+
+A cell that is cut by a gap or a new ``rx_sop`` is dropped if its descriptor
+has not been written when the cut is seen. On an idle tile this is the case
+for a cut at beat 1 or 2 (the first missing beat), because a missing beat 3 is
+registered at edge 4, together with the descriptor. A cell cut later is still
+sent in full length. Its stream sends a zero word for each word index at or
+above the slot's valid-word count, so the egress device's payload check rejects
+it. The count restarts at zero when a slot is given to a new cell, so a stream
+cannot send the words of the slot's previous cell.
+
+Register ring and resets
+========================
+
+The register ring runs on ``ring_clk`` at 100 MHz and visits the eight tiles
+of the fabric element. Its controller keeps one request outstanding at a time.
+The ring node passes frames for other tiles on in one ring cycle, takes a
+request for this tile off the ring, hands it to the core domain and answers it
+with one response frame. The frame format, the register map and the status
+codes are in the Tile interface. Each node answers only the requests addressed
+to it, so tiles can be added without a central decoder (Wire-Speed Multicast
+Switching Fabric, section Register system).
+
+The map holds the group bitmaps, the reachability map and saturating error
+counters. No read has a side effect, and a masked write applied twice gives the
+same result, so any request can safely run twice. The response to a table
+write is sent after the write has landed.
+
+The crossing into the core is a four-phase level handshake on held data,
+given in the Tile interface, section Ring-to-core crossing. We chose level
+signalling over a toggle because each side can then be reset alone. Each side
+resets only its own flops, and the held data has no reset, so it is stable
+whenever its control signal can be seen high.
+
+Each clock domain has its own two-flop reset synchronizer, asserted
+asynchronously and released on the second edge. All other flops use the
+synchronized reset synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. The enable of each clock gate is ORed with the synchronized
+reset, so that gated registers see edges during reset.
+
+A core reset alone clears all core state except the SRAMs. Cells in flight are
+lost, an output in mid-cell stops, and the output's link partner is reset with
+it, as are the input senders. The reachability map returns to its identity
+value, the counters to zero, and all credit counts to eight. The group table
+keeps its contents. While the core is in reset the ring node answers requests
+for this tile with the status ``CORE_RESET``. A request already raised when the
+core reset comes is executed once the reset ends and answered once.
+
+A ring reset alone clears the ring node and drops its pending request without
+a response. The core finishes a request that it has already seen and then
+returns to idle. Cells are not affected. The cycles in which each port takes
+its first transfer after a reset are given in the Tile interface, section
+Resets.
+
+Clocking
+========
+
+=====================  ======  ==============================================
+Clock                  Period  Use
+=====================  ======  ==============================================
+``core_clk``           909 ps  everything but the ring node, setup uncertainty
+                               27.3 ps, hold 8 ps
+``ring_clk``           10 ns   ring node, asynchronous to ``core_clk``, setup
+                               uncertainty 300 ps
+both, mode ``shift``   10 ns   scan shift
+=====================  ======  ==============================================
+
+Six signals cross between the domains. ``ring_request``, ``core_ack`` and the
+core's synchronized reset (the ring node's core-in-reset flag) pass through
+``mfe_sync``. ``ring_request_frame``, ``core_response_status`` and
+``core_response_data`` are held and are sampled only after their control
+signal has been synchronized. All paths between the two clocks are bound to
+909 ps with clock latency ignored, and their hold checks are dropped. The core
+first uses the frame two core edges after the earliest edge that can see the
+request, so the bound leaves a full period of margin. The reset pins are
+asynchronous and bound in the same way.
+
+``core_clk`` enters within 10 um of the south-west corner. A buffered trunk on
+M7 and M6 with a non-default rule (double width and spacing) runs about 160 um
+to the core centre, and an H-tree feeds the leaf clusters. The farthest sinks
+are the north-east output registers, about 320 um of tree from the entry, and
+the table SRAMs in the north centre. The SRAM clock pins sit on the register
+tree, not on a tree of their own. Flops, clock gates and clock buffers are
+LVT, and SLVT is allowed on the few trunk buffers.
+
+The insertion delay must stay within 350 ps and the skew within 80 ps. We aim
+at 320 ps after clock tree synthesis, which leaves 30 ps for routing. Our own
+script measures both at SS after the tree and again after routing. The input
+and output registers are kept close to their mean arrival because the port
+budgets count from it. ``ring_clk`` has a small tree of its own in the north.
+
+Floorplan
+=========
+
+The outline comes from the area at 48% starting utilization, which the
+crossbar's wiring asks for. The logic needs about 7,000 um2 and the twelve
+macros 5,056 um2 (four 16.72 x 42.0 um table macros and eight 8.36 x 33.6 um
+buffer macros). At 48% that gives 25,100 um2, and at 1.4:1 the core is
+188 x 134 um (25,192 um2, 47.9%). The standard cells then fill about 35% of
+the area outside the macros. The outline is fixed at RTL freeze.
+
+=================  ============================================================
+Region             Contents
+=================  ============================================================
+west strip, 30 um  link receive 0 to 15 in pin order, north to south
+centre west        the eight buffer macros in two rows of four (pairs 0 to 3
+                   north, 4 to 7 south), with write and read logic in the
+                   channel east of each macro
+centre             lookup, link choice, descriptor queues, allocator and credit
+                   counters
+north centre       the four table macros in a row on the north edge, with the
+                   ring node and the register block beside them
+east strip, 25 um  crossbar output selects and link transmit 0 to 15 in pin
+                   order, north to south
+=================  ============================================================
+
+Both macros have their pins on the west side in R0. The buffer macros are
+mirrored so that their pins face east into their channels. Each column takes
+8.36 um of macro and a 14 um channel, so the four columns span 89.4 um east of
+the west strip. The two rows abut, 67.2 um tall together. The table macros
+form two mirrored pairs, and each pair's pins face one channel of at least 14 um,
+where the lookup register and the address drivers of the two banks sit. The
+row is about 95 um wide and 42 um tall. The table row and the buffer block
+overlap in x, and 42 + 14 + 67.2 = 123.2 um of the 134 um height is taken. The
+10.8 um left is less than a tap row, so the buffer block sits on the south
+edge. Each macro lies on the placement grid, flush with a core edge or with
+at least 14 um of rows beside it, with halos for pin access.
+
+=====  ======  =====  =======================================================
+Edge   Layers  Pins   Ports
+=====  ======  =====  =======================================================
+west   M4, M6  560    ``rx_valid``, ``rx_sop``, ``rx_data``, ``rx_credit``,
+                      link 0 at the north end, each link's pins together
+east   M4, M6  560    ``tx_valid``, ``tx_sop``, ``tx_data``, ``tx_credit``,
+                      link 0 at the north end
+north  M5, M7  135    ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+                      ``ring_out_data``, ``tile_id``, ``ring_clk``,
+                      ``ring_rst_n``
+south  M5, M7  38     ``core_clk`` and ``core_rst_n`` within 10 um of the
+                      south-west corner, ``scan_en``, ``test_mode``,
+                      ``scan_in``, ``scan_out``
+=====  ======  =====  =======================================================
+
+A side edge of 134 um holds about 2,790 M4 tracks and 2,090 M6 tracks, so the
+560 pins of a side use one M4 track in ten or so.
+
+Power grid
+----------
+
+The grid is made of M1 rails along the rows and straps on M6 (horizontal) and
+M7 (vertical). The straps of each layer take at most 30% of its tracks. The
+macros' M4 supply pins are reached from the M7 straps by via stacks. The chip
+feeds VDD and VSS at points on the M7 straps, an array at 40 um pitch for each
+net. Measured from the lower-left corner of the core, the VDD points lie at
+(20 + 40i, 20 + 40j) um and the VSS points at (40 + 40i, 40 + 40j) um, which
+gives 15 VDD and 12 VSS points. Each point must land on an M7 strap of its
+net, so there is a VDD strap and a VSS strap every 40 um, 20 um apart, and the
+grid may add straps between them. With a strap every 10 um the 30% ceiling
+allows widths up to about 3 um, so the width is set by the IR check and not by
+the ceiling. The same feed points are the sources of the IR analysis, and the
+chip's integration notes state them.
+
+The static IR drop must stay within 3% of 0.63 V (18.9 mV) on each rail,
+counted from the feed points. The drop in the chip's grid up to those points is
+the chip's part. For the analysis each 128 x 64 macro counts 2.0 mW and each
+256 x 64 macro 1.5 mW, and the logic takes the activity of the workload run.
+
+Test
+====
+
+The tile has full scan with SDFHx1 flops. This cell has only a QN output, so
+each flop inverts and a chain's data alternates in polarity along it. There
+are 16 balanced core chains (``scan_in[15:0]`` to ``scan_out[15:0]``, about 720
+flops each) and one ring chain (``scan_in[16]`` to ``scan_out[16]``, about 160
+flops), so no chain crosses a clock domain. The chains are stitched by
+location after placement, and the RTL only carries the ports.
+
+The four flops of the two reset synchronizers keep their asynchronous clear,
+because ASAP7 has no scan flop with one, and they stay off the chains. In test
+``test_mode`` takes them out of the path and hands the reset pin straight to
+the logic. The ``mfe_sync`` flops have no reset and sit on the chain of their
+receiving domain.
+
+Clock gates are ICG cells behind ``mfe_clock_gate``, with the test enable on
+``scan_en`` so that gated registers shift. They gate the receive and
+gearbox registers, the read streams, the crossbar stage and the register block.
+In the ``shift`` mode both clocks run at 100 MHz with 4.0 ns port delays.
+
+Verification
+============
+
+This document and a reference model in SystemVerilog come before the RTL. The
+self-checking testbench is written from them and not from the RTL. It checks
+every output cell against the model for contents, order per input and output,
+credit accounting, drops and counters. Each run ends by checking that each
+sender holds its eight credits again, and all runs together stay under 40
+seconds.
+
+=======================  ==================  ===========================================
+Run                      Figure              What it checks
+=======================  ==================  ===========================================
+``+test=workload``       ``throughput_pct``  400 cell times at full rate on every input,
+                                             unicast, input ``i``'s ``n``-th cell to
+                                             destination (``i`` + ``n``) mod 16, random
+                                             start phases. It also gives the activity
+                                             for power.
+``+test=latency``        ``latency_cycles``  single cells on an idle tile, every input to
+                                             every output
+``+test=back_to_back``                       two inputs to one output, and eight cells in
+                                             a row on one input to free outputs.
+                                             ``tx_sop`` is 16 cycles apart with no idle
+                                             beat, and ``rx_credit`` keeps pace.
+``+test=multicast``                          random groups in both epochs with fanout 1
+                                             to 16. An output starved of credits while
+                                             eight cells wait on one input loses nothing,
+                                             keeps order and gives eight credits back. A
+                                             cell's last copy against two busy inputs is
+                                             served within three cell times.
+``+test=ring``                               register reads and masked writes, table
+                                             updates under full-rate multicast on one
+                                             bank (response within the bound of the Tile
+                                             interface), two writes in a row to one
+                                             table word (both land)
+``+test=resets``                             each reset alone in mid-traffic and at each
+                                             handshake phase (each request answered at
+                                             most once, nothing written without a
+                                             request), a transfer in the first cycle
+                                             after each reset, identity map and zero
+                                             counters read right after a core reset
+``+test=errors``                             header check failure, bad destination, empty
+                                             group, no reachable link, credit overrun,
+                                             cuts at beats 1, 2 and 9 into reused slots
+                                             (no old data), a slot freed by a drop in the
+                                             cycle in which another is freed by a read
+=======================  ==================  ===========================================
+
+``throughput_pct`` counts the cells whose beat 0 leaves any output from cell
+time 64 to cell time 400 (cycles 1,024 to 6,399), divides by 16 cells per cell
+time and gives percent. The specification's limit is 100. ``latency_cycles``
+is the largest number of cycles from beat 0 at an ``rx_`` pin to beat 0 at a
+``tx_`` pin over all pairs, and the specification's limit is 12. The testbench
+prints both as ``FIGURE`` lines.
+
+The sign-off bench builds the default ``DESC_DEPTH`` of 4. The workload and
+multicast runs are also made at ``DESC_DEPTH`` 3 and 8 by building the
+testbench with the parameter set, outside the sign-off bench.
+
+The project's own scripts add a scan shift simulation through every chain, a
+four-state reset simulation in the simulator in which no control output is
+unknown after reset, flat timing across the units, the insertion and skew
+measurement, and a check of the placed design against the floorplan and scan
+targets of this document.
+
+The link credit and ordering rules are model-checked in Murphi before the
+allocator's RTL is written. One model covers the messages (cells, credits,
+slots, and the ring handshake with each reset alone). The other follows the
+allocator pipeline cycle by cycle, with its pending headers, pass-over rule and
+credit counters, at two inputs, two outputs and a queue of two. Both run by
+``make model``, outside CI.
+
+At the time of writing none of these runs or models has been run, and no
+figure exists yet. Results go to the run table and records in ``runs/``.
+
+Protocol model findings
+=======================
+
+The models have not been run yet. Their findings, and each counterexample with
+the test that it became, are added here. The decisions that the models check,
+and that the design already takes, are these:
+
+* All requests are idempotent. A read has no side effect, a masked write gives
+  the same result twice, and a counter clear twice leaves zero. A request that
+  runs again after a core reset is therefore harmless.
+* Each side of the crossing resets only its own flops, and the held frame and
+  response have no reset.
+* The ring side raises a request only when its synchronized acknowledge is low
+  and its core-in-reset flag is clear.
+* The ring node keeps one request outstanding and discards a second request
+  for this tile without a response.
+* A ring reset drops the pending request without a response, and the core
+  finishes what it has seen.
+* A credit is returned once for each slot freed, through the pending-credit
+  counter, and each copy spends one output credit at its grant.
+* An input requests an output only for its oldest descriptor that still needs
+  it, and passes over the oldest once while its outputs are only busy.
+
+One case needs a decision from the message model. If a ring reset comes while
+the core is executing a request and the ring side is back in time to raise a
+new request before the old acknowledge reaches it, that acknowledge would
+complete the new request with the old response. The Tile interface therefore
+asks for a ring reset of at least five ring cycles, which outlasts the core's
+longest request. The model must show that this is enough, or the ring node
+must wait after its reset instead.
+
+What each model leaves out is stated here together with its findings.
+
+References
+==========
+
+* Multicast Architectures in Crossbar-Based Routers, section Distributed
+  Fabric Replication.
+* Wire-Speed Multicast Switching Fabric, section Register system.
