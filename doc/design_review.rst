@@ -4,7 +4,9 @@ Design review
 
 The architecture was reviewed against the requirements before design work,
 and each fault found is listed here with its fix and the test or run assigned
-to it.
+to it. Findings R1 to R10 come from that review of the plan. R11 was found
+when the RTL sized the pending-header FIFO. It changes the architecture, so it
+is listed here with its failing case, and its fix replaces that of R2.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +27,8 @@ to it.
      - The request is formed from availability predicted for the grant
        cycle, and the exact mask stays at the grant.
      - ``+test=back_to_back`` (``tx_sop`` 16 cycles apart, no idle beat).
-       ``+test=workload`` (``throughput_pct`` 100), also at ``DESC_DEPTH`` 3
-       and 8.
+       ``+test=workload`` (``throughput_pct`` 100), at ``DESC_DEPTH`` 3 and
+       also at 8.
    * - R2
      - high
      - A link has eight slots and eight credits but only ``DESC_DEPTH``
@@ -35,7 +37,7 @@ to it.
        was lost with its credit.
      - A pending-header FIFO per link of ``8 - DESC_DEPTH`` entries (at least
        one). The lookup serves a link only with a free descriptor entry,
-       reserved at arbitration.
+       reserved at arbitration. The FIFO size is replaced by R11.
      - ``+test=multicast``: output starved while eight cells wait on one
        input, no loss, order kept, eight credits back, also at
        ``DESC_DEPTH`` 3 and 8.
@@ -109,3 +111,16 @@ to it.
        the address reaches the macros in the next cycle. The header check
        runs beside arbitration. Latency becomes 11 of 12 cycles.
      - Placed timing at SS on the table address pins. ``+test=latency``.
+   * - R11
+     - high
+     - At ``DESC_DEPTH`` 8 with table updates under full-rate load from all
+       links, the lookup is busy in every cycle and each update that reserves
+       a bank takes a lookup cycle away. Headers that have a free descriptor
+       entry then back up behind the lookup, the FIFO of ``8 - DESC_DEPTH``
+       entries (one) overflows, and a cell inside its credits is dropped.
+     - The pending-header FIFO has eight entries at every ``DESC_DEPTH``.
+       Each waiting header holds one of its link's eight slots, so the FIFO
+       cannot overflow. The cost is about 1,100 flops at depth 4.
+     - ``+test=ring``: table updates under full-rate multicast on one bank at
+       ``DESC_DEPTH`` 3 and 8, no header lost. ``+test=multicast``: output
+       starved while eight cells wait on one input.

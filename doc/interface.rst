@@ -8,7 +8,7 @@ credits on the east edge, the register ring on the north edge and the test
 ports on the south edge. The link ports are timed by ``core_clk`` (1.1 GHz) and
 the ring ports by ``ring_clk`` (100 MHz, asynchronous to ``core_clk``). Both
 resets are active low and asserted asynchronously, and both clocks must run
-while their resets are asserted. The parameter ``DESC_DEPTH`` (4 unless set, 3
+while their resets are asserted. The parameter ``DESC_DEPTH`` (3 unless set, 3
 to 8 allowed) changes no port behaviour described here.
 
 Ports
@@ -38,7 +38,7 @@ Name                Dir  Width  Clock   Description
 ``ring_in_valid``   in   1      ring    a frame is on ``ring_in_data``
 ``ring_in_data``    in   64     ring    incoming ring frame
 ``ring_out_valid``  out  1      ring    a frame is on ``ring_out_data``
-``ring_out_data``   out  64     ring    outgoing ring frame, meaningless while
+``ring_out_data``   out  64     ring    outgoing ring frame, stale while
                                         ``ring_out_valid`` is low
 ``tile_id``         in   3      static  number of this tile on the ring, tied off
                                         by the chip
@@ -74,11 +74,14 @@ cycles. A cell is taken and checked as follows:
   comes back after beat 15.
 * A cycle with ``rx_valid`` low, or a new ``rx_sop``, before beat 15 ends the
   cell and counts one ``ERR_FRAMING``. A new ``rx_sop`` also starts a new cell.
-* A beat with ``rx_valid`` high and ``rx_sop`` low outside a cell is ignored
-  and not counted.
+* A beat with ``rx_valid`` high and ``rx_sop`` low outside a cell, and the
+  beats that follow an overrun header, are ignored and not counted.
 
-Each freed slot returns one credit. On an idle tile the credit of a
-forwarded cell comes back about 24 cycles after its beat 0.
+Each freed slot returns one credit, and ``rx_credit[i]`` is high two cycles
+after the cycle in which the slot is freed. On an idle tile the credit of a
+forwarded cell comes back about 24 cycles after its beat 0. The error
+counters move one cycle after the decision that they count, because the
+events are registered on their way to the register block.
 
 Output links
 ------------
@@ -87,7 +90,9 @@ A cell leaves with ``tx_valid`` high on 16 consecutive cycles and ``tx_sop`` on
 beat 0. Cells on one output may follow back to back, with the next ``tx_sop``
 16 cycles after the last. The tile starts each output with eight credits
 (``OUT_CREDITS``) after a core reset and spends one for each copy it sends.
-Each cycle in which ``tx_credit[o]`` is high returns one credit.
+Each cycle in which ``tx_credit[o]`` is high returns one credit. The pulse is
+registered at the pin, so a pulse in cycle ``t`` is added to the counter at
+the end of cycle ``t + 1``.
 
 The egress device must accept back-to-back cells and must return one credit
 for each cell it has freed. It must not return more credits than cells
@@ -106,8 +111,9 @@ full length. When it is sent, each 64-bit word (two beats) that was not
 completely received before the stream read it is sent as zero, and no word of
 an earlier cell in the same slot is ever sent. On an idle tile a cut at beat 1
 or 2 (the first missing beat) drops the cell, and a cut at beat 3 or later
-sends it. Under load a later cut may still drop the cell, because its
-descriptor may not yet have been written.
+sends it. A cut at beat 3 sends word 0 (beats 0 and 1) and zero for the other
+seven words. Under load a later cut may still drop the cell, because its
+descriptor may not yet have been written when the cut is seen.
 
 Register ring
 =============
@@ -159,9 +165,9 @@ address of the request. It is sent in the first cycle in which the node has no
 frame to forward. The ring controller keeps one request outstanding. A second
 request for this tile that arrives while one is outstanding is discarded
 without a response. When the ring carries nothing for the node to forward, the
-response leaves at most 10 ring cycles after the cycle in which the request was
-taken, for any register including a table write on a bank that full-rate
-traffic keeps busy.
+response is on ``ring_out_data`` at the latest from the tenth rising
+``ring_clk`` edge after the edge that took the request, for any register
+including a table write on a bank that full-rate traffic keeps busy.
 
 Register map
 ------------
@@ -209,7 +215,9 @@ were.
 
 The error counters count from zero and stop at 0xFFFF. Each adds the number of
 its events in a cycle, which for ``ERR_OVERRUN`` and ``ERR_FRAMING`` can be up
-to 16. Any write clears a counter, whatever its mask and data. A cell whose
+to 16. Any write clears a counter, whatever its mask and data. A write and
+events of that counter in one cycle leave the counter holding that cycle's
+events. A cell whose
 destinations are all unreachable counts in both ``ERR_UNREACHABLE`` and
 ``ERR_EMPTY``, and a cell that fails the header check is not checked further.
 
@@ -238,14 +246,23 @@ A request goes through four phases:
    core-in-reset flag is clear.
 #. The core sees the synchronized request high with ``core_ack`` low, executes
    the request, sets the status and data, and raises ``core_ack``. The core
-   answers within 24 core cycles after its synchronizer shows the request,
-   including 16 cycles of waiting for a table bank.
+   raises ``core_ack`` at most 42 core cycles after the first cycle in which
+   its synchronizer shows the request. This includes a table update, which
+   takes at most 39 cycles from the register block's request to its
+   completion with two waits for a bank.
 #. The ring side sees the synchronized ``core_ack`` high, sends the response
    with the held status and data, and lowers ``ring_request``.
 #. The core sees the request low and lowers ``core_ack``.
 
 Each side resets only its own flops. The held data has no reset, so it is
 stable whenever the other side can see its control signal high.
+
+If the synchronized request falls before the core has finished (the request
+is withdrawn by a ring reset), the core completes the access but does not
+raise ``core_ack``. It returns to idle and waits for the next request. After
+its own reset the register block takes no request for 32 core cycles, so that
+a request that is still raised cannot rewrite the response registers while
+the ring node may still be reading them.
 
 Resets
 ======
@@ -267,7 +284,9 @@ The tile takes a beat on ``rx_valid``, ``rx_sop`` and ``rx_data`` at the third
 rising edge of ``core_clk`` after ``core_rst_n`` rises, and at each edge
 after. ``tx_credit`` is taken from the same edge. Nothing is taken before it.
 
-The ring keeps running during a core reset. A request for this tile whose frame
+The ring keeps running during a core reset. The register block's hold-off
+after its reset (section Ring-to-core crossing) delays a request but does not
+change the outcomes below. A request for this tile whose frame
 is taken from the fourth rising ``ring_clk`` edge after ``core_rst_n`` falls up
 to the first edge after it rises is answered ``CORE_RESET`` and not executed. A
 request taken at the fourth rising ``ring_clk`` edge after ``core_rst_n`` rises,
@@ -282,14 +301,13 @@ Ring reset
 From the first rising ``ring_clk`` edge after ``ring_rst_n`` falls,
 ``ring_out_valid`` is low. Frames on the ring during the reset are lost, and
 the ring controller is reset with the ring. The node drops its pending request
-without a response. The core finishes a request that it has already seen,
-raises and lowers ``core_ack``, and returns to idle. Cells are not affected,
-and registers change only by that request.
-
-``ring_rst_n`` must stay low for at least five ``ring_clk`` cycles while
-``core_clk`` runs. This outlasts the core's longest request and the fall of its
-acknowledge, so an acknowledge of a request from before the reset cannot
-complete a new one.
+without a response. The core finishes a request that it has already seen and
+returns to idle. If it had not finished when the request fell, it raises no
+``core_ack`` for it, and if it had already raised ``core_ack``, it lowers it.
+The ring node raises its next request only once its synchronized ``core_ack``
+is low, so an acknowledge of a request from before the reset never completes
+a new one. Cells are not affected, and registers change only by that request.
+No minimum width is asked of ``ring_rst_n``.
 
 The node takes a ring frame at the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises, and at each edge after.
@@ -341,18 +359,22 @@ resource, or says that their order is free.
 | two destinations of one cell   | One copy on that link.                         |
 | choosing one output link       |                                                |
 +--------------------------------+------------------------------------------------+
-| a grant and a ``tx_credit``    | The credit count does not change.              |
-| pulse on one output in one     |                                                |
-| cycle                          |                                                |
+| a grant and a ``tx_credit``    | The pulse is counted one cycle after the pin.  |
+| pulse on one output            | When it is counted in the cycle of a grant on  |
+|                                | that output, the count does not change.        |
 +--------------------------------+------------------------------------------------+
-| a ``REACH`` write and link     | The lookup in that cycle uses the old map.     |
-| choice reading the map in one  | From the next cycle on, the new map decides    |
-| cycle                          | which destinations are reachable and by which  |
-|                                | links, while the credit counts that rank those |
-|                                | links may be up to three cycles old.           |
+| a ``REACH`` write and link     | Descriptors formed in the cycle of the write   |
+| choice reading the map         | and in the next cycle use the old row. From    |
+|                                | the second cycle after the write the new row   |
+|                                | decides which destinations are reachable and   |
+|                                | by which links. The response comes later, so   |
+|                                | a header looked up after it uses the new map.  |
+|                                | The credit counts that rank the links are two  |
+|                                | cycles old. Ties go by the link number XOR a   |
+|                                | free-running counter.                          |
 +--------------------------------+------------------------------------------------+
-| a counter clear and an event   | The clear wins and the event is lost.          |
-| of that counter in one cycle   |                                                |
+| a counter clear and an event   | The counter holds that cycle's events after    |
+| of that counter in one cycle   | the clear. No event is lost.                   |
 +--------------------------------+------------------------------------------------+
 | a counter read and an event of | The read returns the value before the event.   |
 | that counter in one cycle      |                                                |
@@ -367,6 +389,6 @@ resource, or says that their order is free.
 | a request for this tile during | As section Core reset gives.                   |
 | a core reset                   |                                                |
 +--------------------------------+------------------------------------------------+
-| a ring reset and a request in  | As section Ring reset gives.                   |
-| the crossing                   |                                                |
+| a ring reset and a request in  | As section Ring reset gives. A withdrawn       |
+| the crossing                   | request is completed without ``core_ack``.     |
 +--------------------------------+------------------------------------------------+

@@ -91,10 +91,12 @@ address {1, 2, ``w``}, that is {link bit 0, slot, word}.
 
 Meanwhile the header wins lookup arbitration. Group 300 is 0b100101100, so the
 lookup reads half 0 (group bit 0) of word 37 (bits 10:3) in bank 2 (bits 2:1)
-and picks bitmap 1. Say the bitmap holds destinations 3 and 12. Link choice
-maps each destination onto the reachable output link with the most credits (at
-reset, destination ``d`` reaches only link ``d``), and the descriptor {slot 2,
-outputs 3 and 12} enters the queue of link 5. When outputs 3 and 12 are free
+and picks bitmap 1. The bitmap of half ``h`` and epoch ``e`` sits in bits
+``[16*(2h+e) +: 16]`` of the table word, here bits 31:16, and bit ``d`` of a
+bitmap stands for destination ``d``. Say the bitmap holds destinations 3 and
+12. Link choice maps each destination onto the reachable output link with the
+most credits (at reset, destination ``d`` reaches only link ``d``), and the
+descriptor {slot 2, outputs 3 and 12} enters the queue of link 5. When outputs 3 and 12 are free
 and have credits, the allocator grants both at once. Read stream 5 reads slot
 2 word by word and sends each beat to both outputs through the crossbar. After
 word 7 has been read the slot returns to the free mask, and ``rx_credit[5]``
@@ -208,8 +210,8 @@ grant cycle, and it asks for all such outputs of that cell. An output that an
 older descriptor of the same input still needs is left out of the request.
 Because the request is registered a cycle ahead of the grant, it is formed from
 availability predicted for the grant cycle. An output counts as free when its
-16-cycle busy count ends by then, and an input's stream counts as idle when its
-last read is made by then.
+16-cycle busy count ends by then, and an input's stream counts as idle when 16
+cycles have passed since its own last grant.
 
 Each output arbiter grants one requesting input round-robin, masked by exact
 availability in the grant cycle. The output must be free, its credit count must
@@ -223,25 +225,31 @@ read word 7.
 
 An input may pass over its oldest descriptor without limit while none of the
 outputs that the descriptor still needs has a credit, so a stalled destination
-does not block the others. When some of those outputs have credits and are
-only busy, the input may pass over the oldest descriptor once. It then requests
-only for that descriptor until the descriptor gets a grant. Without this rule
-the last copy of a multicast cell can lose to the phase of other inputs' grants
-for ever.
+does not block the others. When those outputs are only busy, the input may
+pass over the oldest descriptor once. Each input keeps a pass-over flag for
+this. The flag is set when a request that passed over a head waiting only on
+busy outputs is granted, and it is cleared when the head itself is granted.
+While it is set, the input requests only for its head. A head that waits on
+some outputs without credits and on others that are busy counts as busy.
+Without this rule the last copy of a multicast cell can lose to the phase of
+other inputs' grants for ever.
 
 A link has eight slots and eight credits but only ``DESC_DEPTH`` descriptor
-entries. A header that cannot yet have an entry waits in the pending-header
-FIFO of its link, which has ``8 - DESC_DEPTH`` entries and at least one. The
-lookup serves a link only when the link has a free descriptor entry, and
-reserves the entry at arbitration. No cell inside its credits is dropped for
-lack of room. The one entry at ``DESC_DEPTH`` 8 is needed for a header that
-loses its first arbitration, since the input register is overwritten by beat 1
-in the next cycle.
+entries. A header waits in the pending-header FIFO of its link until the
+lookup serves it. The lookup serves a link only when the link has a free
+descriptor entry, and reserves the entry at arbitration. The FIFO has eight
+entries at every ``DESC_DEPTH``. Each waiting header holds a slot, so the FIFO
+cannot overflow, and no cell inside its credits is dropped for lack of room.
+Fewer entries are not enough. At full rate the lookup is busy in every cycle,
+and each table update that reserves a bank takes a lookup cycle away, so
+headers that do have a free descriptor entry back up behind the lookup
+(finding R11 of the Design review).
 
 Freed slots return to the free mask, and each link has a pending-credit counter
 (0 to 8). Two slots of one link can be freed in one cycle (the last beat of a
 dropped cell and the last read of another cell), while ``rx_credit`` carries
 one pulse a cycle, so the counter sends the second pulse a cycle later.
+``rx_credit`` goes high two cycles after the cycle in which a slot is freed.
 
 Cells from one input to one output link leave in arrival order. This holds
 because an input asks for an output only on behalf of its oldest descriptor
@@ -250,9 +258,10 @@ different inputs, and between the copies of one cell on different outputs, is
 not kept.
 
 Link choice refreshes its best link per destination every cycle from credit
-counts that may be up to three cycles old. It does not count cells that are
-assigned to a link but not yet granted, and ties rotate so that equal links
-split the load. A destination with no reachable link is removed from the cell.
+counts that are two cycles old. It does not count cells that are assigned to a
+link but not yet granted. Ties go by a rank, the link number XOR a free-running
+counter, so that of two links with equal credits each wins in half of the
+cycles. A destination with no reachable link is removed from the cell.
 Two destinations that choose the same link give one copy on it.
 
 Table updates
@@ -261,7 +270,9 @@ Table updates
 The update engine uses a bank in a cycle when the lookup leaves that bank idle.
 After 16 cycles of waiting it reserves its bank for one cycle for the read and
 again for the write, through a mask registered a cycle ahead, so that
-multicast traffic on one bank cannot starve the ring. Each forced update takes
+multicast traffic on one bank cannot starve the ring. An update therefore
+takes at most 39 core cycles from the register block's request to its
+completion. Each forced update takes
 two cycles from the lookup. At full load on one bank these cycles are not made
 up until the load falls, so the senders see them as a short stall of their
 credits.
@@ -307,18 +318,32 @@ checked on the table address pins after placement.
 Cells and area
 --------------
 
-We expect about 11,500 flops at ``DESC_DEPTH`` 4. The largest groups are link
-receive (about 4,300, mostly words, counts and pending headers), the read
-streams (about 2,500), the descriptor queues (about 1,300), the buffer write
-ports (about 1,100) and the allocator (about 850). As SDFHx1 scan flops of
-0.36 um2 they take about 4,200 um2. With about 38,500 other cells at an
-average of 0.07 um2 the logic comes to about 50,000 cells and 7,000 um2. The
-sign-off ceiling is 100,000 cells, and the first synthesis gives the real
-count.
+The plan estimated the logic before the RTL was written. It expected about
+11,500 flops at ``DESC_DEPTH`` 4, as SDFHx1 scan flops of 0.36 um2 about
+4,200 um2, and about 38,500 other cells at an average of 0.07 um2, so about
+50,000 cells and 7,000 um2. The first synthesis of the full RTL measured more
+at every legal depth (run record Synthesis at three descriptor depths).
 
-Changing ``DESC_DEPTH`` moves storage between the descriptor queue (19 bits an
-entry) and the pending-header FIFO (about 17 bits an entry), so the flop count
-hardly moves across the legal range. Only the queue's selection logic grows.
+=====================  ========  ======  ===================
+Source                 Cells     Flops   Cell area (um2)
+=====================  ========  ======  ===================
+plan, depth 4          50,000    11,500  7,000 (scan flops)
+first synthesis, 3     57,072    12,822  8,197
+first synthesis, 4     59,781    13,158  8,510
+first synthesis, 8     67,957    14,454  9,579
+=====================  ========  ======  ===================
+
+Synthesis counts each flop at its plain size (DFFHQNx1). The scan flop that
+replaces it is 0.27 um (five sites) wider, so it adds 0.073 um2. With
+that added, the floorplan stage of the depth-3 placement measured 9,131.8 um2
+of standard cells, which is the figure the outline is built from (section
+Floorplan). Most of the growth over the plan comes from the pending-header
+FIFO, which has eight entries at every depth (finding R11 of the Design
+review), about 1,100 flops more than the plan at depth 4. The 98 clock gates
+and the registered request path add the rest. Each step of ``DESC_DEPTH``
+adds one 19-bit descriptor entry per link, about 330 flops and 2,000 to
+2,700 cells. Every count is well under the specification's ceiling of
+100,000 cells.
 
 Credits and buffers
 -------------------
@@ -350,6 +375,11 @@ third entry lets an input pass over a cell whose outputs are busy and still
 take the next arrival, which is what the pass-over rule needs. Above eight
 nothing is gained, since a link cannot hold more than eight cells.
 
+We build ``DESC_DEPTH`` 3. It is the legal depth whose cell count at the
+first synthesis (57,072) comes nearest the planned 50,000, where depth 4 gave
+59,781 and depth 8 gave 67,957. The argument above shows that three entries
+keep full rate.
+
 Drops and errors
 ================
 
@@ -378,13 +408,20 @@ Drops and errors
 The checks are made in the order of the table, and a cell that fails one is
 not checked further. A cell that loses all its destinations as unreachable is
 counted in both ``ERR_UNREACHABLE`` and ``ERR_EMPTY``. A dropped cell gets no
-descriptor.
+descriptor, but its words are still written into its slot, which is harmless
+because no stream reads them. A beat with ``rx_valid`` high outside a cell, and
+the beats that follow an overrun header, are ignored and not counted. The
+events are registered before they reach the counters, so a counter moves one
+cycle after the decision that it counts.
 
 A cell that is cut by a gap or a new ``rx_sop`` is dropped if its descriptor
 has not been written when the cut is seen. On an idle tile this is the case
-for a cut at beat 1 or 2 (the first missing beat), because a missing beat 3 is
-registered at edge 4, together with the descriptor. A cell cut later is still
-sent in full length. Its stream sends a zero word for each word index at or
+for a cut at beat 1 or 2 (the first missing beat). A cut at beat 3 is seen at
+edge 4, together with the descriptor, so the cell is sent with a valid-word
+count of 1 (word 0, beats 0 and 1), and its other seven words go out as zero.
+Under load a lookup can come later than the cut, and the cell is then dropped
+whatever the beat. A cell cut after its descriptor is written is still sent
+in full length. Its stream sends a zero word for each word index at or
 above the slot's valid-word count, so the egress device's payload check rejects
 it. The count restarts at zero when a slot is given to a new cell, so a stream
 cannot send the words of the slot's previous cell.
@@ -404,7 +441,9 @@ Switching Fabric, section Register system).
 The map holds the group bitmaps, the reachability map and saturating error
 counters. No read has a side effect, and a masked write applied twice gives the
 same result, so any request can safely run twice. The response to a table
-write is sent after the write has landed.
+write is sent after the write has landed. A counter clear and an event of that
+counter in the same cycle leave the counter holding that cycle's events, so no
+event is lost.
 
 The crossing into the core is a four-phase level handshake on held data,
 given in the Tile interface, section Ring-to-core crossing. We chose level
@@ -426,9 +465,21 @@ keeps its contents. While the core is in reset the ring node answers requests
 for this tile with the status ``CORE_RESET``. A request already raised when the
 core reset comes is executed once the reset ends and answered once.
 
+After its reset the register block takes no request for 32 core cycles. The
+ring node samples the response registers two ring edges after it has caught
+an acknowledge, and a core reset can drop that acknowledge in between. If the
+core executed the still-raised request at once after its reset, it could
+rewrite the response registers while the ring node reads them. The 32 cycles
+(29 ns) cover the ring node's read, and the response registers have no clock
+gate, because a gate opened by the reset would load them too.
+
 A ring reset alone clears the ring node and drops its pending request without
 a response. The core finishes a request that it has already seen and then
-returns to idle. Cells are not affected. The cycles in which each port takes
+returns to idle. When the core sees the synchronized request fall before it
+has finished (a withdrawn request), it completes the access but raises no
+acknowledge. Without this rule the acknowledge of an old access could answer
+the ring's next request after a short ring reset. The rule holds for a ring
+reset of any width, so no minimum pulse width is asked of ``ring_rst_n``. Cells are not affected. The cycles in which each port takes
 its first transfer after a reset are given in the Tile interface, section
 Resets.
 
@@ -456,9 +507,10 @@ request, so the bound leaves a full period of margin. The reset pins are
 asynchronous and bound in the same way.
 
 ``core_clk`` enters within 10 um of the south-west corner. A buffered trunk on
-M7 and M6 with a non-default rule (double width and spacing) runs about 160 um
-to the core centre, and an H-tree feeds the leaf clusters. The farthest sinks
-are the north-east output registers, about 320 um of tree from the entry, and
+M7 and M6 with a non-default rule (double width and spacing) runs about 170 um
+to the core centre, and an H-tree feeds four quadrant taps, under which the
+leaf clusters grow. The farthest sinks are the north-east output registers,
+about 350 um of tree from the entry, and
 the table SRAMs in the north centre. The SRAM clock pins sit on the register
 tree, not on a tree of their own. Flops, clock gates and clock buffers are
 LVT, and SLVT is allowed on the few trunk buffers.
@@ -472,12 +524,20 @@ budgets count from it. ``ring_clk`` has a small tree of its own in the north.
 Floorplan
 =========
 
-The outline comes from the area at 48% starting utilization, which the
-crossbar's wiring asks for. The logic needs about 7,000 um2 and the twelve
-macros 5,056 um2 (four 16.72 x 42.0 um table macros and eight 8.36 x 33.6 um
-buffer macros). At 48% that gives 25,100 um2, and at 1.4:1 the core is
-188 x 134 um (25,192 um2, 47.9%). The standard cells then fill about 35% of
-the area outside the macros. The outline is fixed at RTL freeze.
+The outline comes from the measured cell area at 48% starting utilization,
+which the crossbar's wiring asks for, and an aspect ratio of 1.4:1. The
+floorplan stage of the depth-3 placement measured 9,131.8 um2 of standard
+cells (flops at their scan size) and 5,056.1 um2 of macros (four 16.72 x
+42.0 um table macros and eight 8.36 x 33.6 um buffer macros). At 48% that asks
+for 29,560 um2. The height is rounded so that the table row spans whole rows
+plus whole steps of the 2.16 um macro grid, and the width is rounded up to the
+grid. The core is therefore 203.04 x 145.80 um (29,603 um2, 47.9% at the
+start, 1.39:1). A margin of 2.16 um on each side makes the die 207.36 x
+150.12 um. The outline is fixed at RTL freeze.
+
+The plan's estimate, made before the RTL from 50,000 cells and about
+7,000 um2 of logic, was a core of 188 x 134 um. The measured logic is about
+30% larger (section Cells and area).
 
 =================  ============================================================
 Region             Contents
@@ -496,63 +556,83 @@ east strip, 25 um  crossbar output selects and link transmit 0 to 15 in pin
 
 Both macros have their pins on the west side in R0. The buffer macros are
 mirrored so that their pins face east into their channels. Each column takes
-8.36 um of macro and a 14 um channel, so the four columns span 89.4 um east of
-the west strip. The two rows abut, 67.2 um tall together. The table macros
-form two mirrored pairs, and each pair's pins face one channel of at least 14 um,
-where the lookup register and the address drivers of the two banks sit. The
-row is about 95 um wide and 42 um tall. The table row and the buffer block
-overlap in x, and 42 + 14 + 67.2 = 123.2 um of the 134 um height is taken. The
-10.8 um left is less than a tap row, so the buffer block sits on the south
-edge. Each macro lies on the placement grid, flush with a core edge or with
-at least 14 um of rows beside it, with halos for pin access.
+8.36 um of macro and an 18.36 um channel (14 um of rows and the two halos),
+and the four columns run from 30.0 to 118.6 um east of the core's west edge.
+The south row sits 12.96 um and the north row 60.48 um above the core's south
+edge, which leaves about 13, 14 and 10 um of rows below, between and above
+the two rows. The table macros form two facing pairs whose pins share one
+channel of 18.36 um, where the lookup register and the address drivers of the
+two banks sit. The row is 103.66 um wide, centred, and 42.12 um tall
+(156 rows) against the north edge. Macro corners lie on a 2.16 um grid, which
+is eight rows and 45 M4 tracks, so the macros' M4 pins land on tracks. The
+halos are 2.16 um at the sides and 1.08 um above and below.
 
 =====  ======  =====  =======================================================
-Edge   Layers  Pins   Ports
+Edge   Layer   Pins   Ports
 =====  ======  =====  =======================================================
-west   M4, M6  560    ``rx_valid``, ``rx_sop``, ``rx_data``, ``rx_credit``,
-                      link 0 at the north end, each link's pins together
-east   M4, M6  560    ``tx_valid``, ``tx_sop``, ``tx_data``, ``tx_credit``,
-                      link 0 at the north end
-north  M5, M7  135    ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+west   M4      560    ``rx_valid``, ``rx_sop``, ``rx_data``, ``rx_credit``,
+                      link 0 at the north end, each link in its own
+                      sixteenth of the edge
+east   M4      560    ``tx_valid``, ``tx_sop``, ``tx_data``, ``tx_credit``,
+                      link 0 at the north end, as on the west edge
+north  M5      135    ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
                       ``ring_out_data``, ``tile_id``, ``ring_clk``,
-                      ``ring_rst_n``
-south  M5, M7  38     ``core_clk`` and ``core_rst_n`` within 10 um of the
+                      ``ring_rst_n``, over the table row
+south  M5      38     ``core_clk`` and ``core_rst_n`` within 10 um of the
                       south-west corner, ``scan_en``, ``test_mode``,
-                      ``scan_in``, ``scan_out``
+                      ``scan_in``, ``scan_out`` at least 20 um from the
+                      corners
 =====  ======  =====  =======================================================
 
-A side edge of 134 um holds about 2,790 M4 tracks and 2,090 M6 tracks, so the
-560 pins of a side use one M4 track in ten or so.
+A side edge of 145.80 um holds about 3,000 M4 tracks, so the 560 pins of a
+side use one track in five, and each link has about 9.1 um of edge for its
+35 pins. The pins stay off M6 and M7, because the straps on those layers reach
+the die edge and pins placed among them were shorted or shut in.
 
 Power grid
 ----------
 
 The grid is made of M1 rails along the rows and straps on M6 (horizontal) and
-M7 (vertical). The straps of each layer take at most 30% of its tracks. The
-macros' M4 supply pins are reached from the M7 straps by via stacks. The chip
-feeds VDD and VSS at points on the M7 straps, an array at 40 um pitch for each
-net. Measured from the lower-left corner of the core, the VDD points lie at
-(20 + 40i, 20 + 40j) um and the VSS points at (40 + 40i, 40 + 40j) um, which
-gives 15 VDD and 12 VSS points. Each point must land on an M7 strap of its
-net, so there is a VDD strap and a VSS strap every 40 um, 20 um apart, and the
-grid may add straps between them. With a strap every 10 um the 30% ceiling
-allows widths up to about 3 um, so the width is set by the IR check and not by
-the ceiling. The same feed points are the sources of the IR analysis, and the
-chip's integration notes state them.
+M7 (vertical).
+
+=====  ========  ===========================  ==================================
+Layer  Width     Pitch                        Placement
+=====  ========  ===========================  ==================================
+M1     0.018 um  every row (0.27 um)          on the cell rails
+M6     0.032 um  VDD and VSS alternate every  midway between two rails
+                 1.08 um (2.16 um per net)
+M7     0.544 um  VDD and VSS alternate every  from 1.08 um inside the core
+                 4.32 um (8.64 um per net)
+=====  ========  ===========================  ==================================
+
+The rails are tied to M7 by via stacks, and M6 to M7 at every crossing. The M6
+straps are kept at the least width because the rail stacks pass on both sides
+of them, and a wider strap blocks those stacks and leaves rails open. The
+macros' M4 supply pins are reached from the M7 straps by via stacks. By their
+widths the straps cover 12.6% of M7 and 3.0% of M6, about 14% of the M7
+tracks and 6% of the M6 tracks, against the specification's ceiling of 30%.
+These shares are estimates from the widths and pitches. The project's strap
+check measures them on the layout.
+
+The chip feeds VDD and VSS at points on the M7 straps, an array at 40 um pitch
+for each net, offset by 20 um from the other net. The sign-off configuration
+lists these points as the sources of the IR analysis, and the integration
+notes give them to the chip.
 
 The static IR drop must stay within 3% of 0.63 V (18.9 mV) on each rail,
-counted from the feed points. The drop in the chip's grid up to those points is
-the chip's part. For the analysis each 128 x 64 macro counts 2.0 mW and each
-256 x 64 macro 1.5 mW, and the logic takes the activity of the workload run.
+counted from the feed points. That is the block's share. The drop in the
+chip's grid up to those points is the chip's part, and the two add. For the
+analysis each 128 x 64 macro counts 2.0 mW and each 256 x 64 macro 1.5 mW,
+and the logic takes the activity of the workload run.
 
 Test
 ====
 
 The tile has full scan with SDFHx1 flops. This cell has only a QN output, so
 each flop inverts and a chain's data alternates in polarity along it. There
-are 16 balanced core chains (``scan_in[15:0]`` to ``scan_out[15:0]``, about 720
-flops each) and one ring chain (``scan_in[16]`` to ``scan_out[16]``, about 160
-flops), so no chain crosses a clock domain. The chains are stitched by
+are 16 balanced core chains (``scan_in[15:0]`` to ``scan_out[15:0]``, 787 or
+788 flops each in the depth-3 placement) and one ring chain (``scan_in[16]``
+to ``scan_out[16]``, 213 flops), so no chain crosses a clock domain. The chains are stitched by
 location after placement, and the RTL only carries the ports.
 
 The four flops of the two reset synchronizers keep their asynchronous clear,
@@ -599,8 +679,9 @@ Run                      Figure              What it checks
 ``+test=ring``                               register reads and masked writes, table
                                              updates under full-rate multicast on one
                                              bank (response within the bound of the Tile
-                                             interface), two writes in a row to one
-                                             table word (both land)
+                                             interface, no header lost, also at
+                                             ``DESC_DEPTH`` 8), two writes in a row
+                                             to one table word (both land)
 ``+test=resets``                             each reset alone in mid-traffic and at each
                                              handshake phase (each request answered at
                                              most once, nothing written without a
@@ -621,8 +702,8 @@ is the largest number of cycles from beat 0 at an ``rx_`` pin to beat 0 at a
 ``tx_`` pin over all pairs, and the specification's limit is 12. The testbench
 prints both as ``FIGURE`` lines.
 
-The sign-off bench builds the default ``DESC_DEPTH`` of 4. The workload and
-multicast runs are also made at ``DESC_DEPTH`` 3 and 8 by building the
+The sign-off bench builds the default ``DESC_DEPTH`` of 3. The workload,
+multicast and ring runs are also made at ``DESC_DEPTH`` 8 by building the
 testbench with the parameter set, outside the sign-off bench.
 
 The project's own scripts add a scan shift simulation through every chain, a
@@ -638,15 +719,48 @@ allocator pipeline cycle by cycle, with its pending headers, pass-over rule and
 credit counters, at two inputs, two outputs and a queue of two. Both run by
 ``make model``, outside CI.
 
-At the time of writing none of these runs or models has been run, and no
-figure exists yet. Results go to the run table and records in ``runs/``.
+The figures in this document come from the first synthesis and the depth-3
+placement, whose records are kept in ``runs/``. The results of the testbench
+runs, the models and sign-off go to the same run table and records, and this
+document quotes none of them.
+
+Changes from the plan
+=====================
+
+The RTL departs from the plan in these points, and this document describes
+the RTL.
+
+* The pending-header FIFO has eight entries at every ``DESC_DEPTH``, not
+  ``8 - DESC_DEPTH``, because table updates take lookup cycles at full rate
+  and a shorter FIFO then drops cells inside their credits (finding R11 of the
+  Design review).
+* ``DESC_DEPTH`` is 3, not 4, because depth 3 comes nearest the planned cell
+  count (section Descriptor depth).
+* On an idle tile a cell cut at beat 3 is sent with one valid word instead of
+  being dropped, because the cut is seen in the cycle in which the descriptor
+  is written. The stream sends zero words past the count, so the egress
+  device still rejects the cell.
+* A request that the ring withdraws is completed without an acknowledge, and
+  the register block waits 32 core cycles after its reset. This replaces the
+  minimum ring reset width that the first version of this document asked for
+  (section Register ring and resets).
+* A counter clear keeps the events of its own cycle, where the first version
+  of this document let the clear win. The counter adds the events to the
+  cleared value, so no event is lost.
+* An input's stream counts as busy for 16 cycles after its grant rather than
+  until its last read. Sixteen cycles is one cell time, so the cells of one
+  input still follow each other without a gap.
+* ``tx_credit`` is registered at the pin and counted a cycle later, so that
+  the 410 ps input delay stays out of the one-cycle credit loop.
+* The link pins are on M4 and the north and south pins on M5. The plan also
+  allowed M6 and M7, but the straps on those layers reach the die edge.
 
 Protocol model findings
 =======================
 
-The models have not been run yet. Their findings, and each counterexample with
-the test that it became, are added here. The decisions that the models check,
-and that the design already takes, are these:
+The two Murphi models, what each leaves out and what they found are described
+in the model folder's README. Both run by ``make model``, outside CI. The
+decisions that they check, and that the design takes, are these:
 
 * All requests are idempotent. A read has no side effect, a masked write gives
   the same result twice, and a counter clear twice leaves zero. A request that
@@ -657,22 +771,17 @@ and that the design already takes, are these:
   and its core-in-reset flag is clear.
 * The ring node keeps one request outstanding and discards a second request
   for this tile without a response.
-* A ring reset drops the pending request without a response, and the core
-  finishes what it has seen.
+* A ring reset drops the pending request without a response. The core
+  finishes what it has seen, and it raises no acknowledge for a request that
+  was withdrawn before it finished, so an old acknowledge cannot complete a
+  new request.
+* After a core reset the register block takes no request for 32 core cycles,
+  so a repeated request cannot rewrite a response that the ring node is still
+  reading.
 * A credit is returned once for each slot freed, through the pending-credit
   counter, and each copy spends one output credit at its grant.
 * An input requests an output only for its oldest descriptor that still needs
   it, and passes over the oldest once while its outputs are only busy.
-
-One case needs a decision from the message model. If a ring reset comes while
-the core is executing a request and the ring side is back in time to raise a
-new request before the old acknowledge reaches it, that acknowledge would
-complete the new request with the old response. The Tile interface therefore
-asks for a ring reset of at least five ring cycles, which outlasts the core's
-longest request. The model must show that this is enough, or the ring node
-must wait after its reset instead.
-
-What each model leaves out is stated here together with its findings.
 
 References
 ==========

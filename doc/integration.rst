@@ -1,0 +1,218 @@
+=================
+Integration notes
+=================
+
+The tile ``mfe_tile`` is a hard block of the Manganese-FE fabric element, and
+the chip places eight of them. It is laid out flat on the ASAP7 kit cut to
+seven metals and uses every metal from M1 to M7, so chip wires cannot cross
+it. This note gives what the chip team needs to place, feed, clock, reset and
+test it. The ports and their behaviour are in the Tile interface, and the
+design is in the document Manganese-FE cell-switch tile.
+
+Outline and pins
+================
+
+The outline comes from the measured cell area of the depth-3 placement
+(``DESC_DEPTH`` 3) and is fixed at RTL freeze. Coordinates are in um from the
+lower-left corner of the die.
+
+=========================  ==========================================
+Item                       Value
+=========================  ==========================================
+die                        207.36 x 150.12 um
+core                       203.04 x 145.80 um, inset 2.16 um on each
+                           side
+placement site and rows    ``asap7sc7p5t``, rows 0.27 um high
+layers used                M1 to M7 for signals and supply, nothing
+                           above M7
+macros                     eight 128 x 64 buffer macros, four 256 x 64
+                           table macros, all inside the core
+=========================  ==========================================
+
+All pins sit on the die edge. The link pins are spread evenly by link, with
+link 0 at the north end, so the chip should bring each link's bus to its own
+sixteenth of the west or east edge (about 9.1 um each).
+
+=====  =====  =====  =========================================================
+Edge   Layer  Pins   Ports
+=====  =====  =====  =========================================================
+west   M4     560    ``rx_valid``, ``rx_sop``, ``rx_data``, ``rx_credit``
+east   M4     560    ``tx_valid``, ``tx_sop``, ``tx_data``, ``tx_credit``
+north  M5     135    ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+                     ``ring_out_data``, ``tile_id``, ``ring_clk``,
+                     ``ring_rst_n``, between x = 51.8 and 155.5 um
+south  M5     38     ``core_clk`` at x = 3.16 um and ``core_rst_n`` at
+                     x = 5.16 um, then ``scan_en``, ``test_mode``,
+                     ``scan_in``, ``scan_out`` between x = 22.2 and 185.2 um
+=====  =====  =====  =========================================================
+
+No pin is on M6 or M7. The power straps on those layers run to the die edge,
+and the chip connects to them as described below. ``tile_id`` is a static
+strap that the chip ties to the tile's number on the ring.
+
+Power grid
+==========
+
+The grid is built by the project's power grid stage and has one supply pair,
+VDD and VSS, at 0.63 V at the SS corner.
+
+=====  ========  =========================================  ==================
+Layer  Width     Pitch                                      Direction
+=====  ========  =========================================  ==================
+M1     0.018 um  every row (0.27 um), on the cell rails     horizontal
+M6     0.032 um  VDD and VSS alternate every 1.08 um        horizontal
+                 (2.16 um per net), midway between rails
+M7     0.544 um  VDD and VSS alternate every 4.32 um        vertical
+                 (8.64 um per net), from 1.08 um inside
+                 the core
+=====  ========  =========================================  ==================
+
+The rails are tied to M7 by via stacks, M6 is tied to M7 at every crossing,
+and the macros' M4 supply pins are reached from the M7 straps by via stacks.
+The M6 and M7 straps extend to the die edge. By their widths and pitches they
+take about 6% of the M6 tracks and 14% of the M7 tracks, against the
+specification's ceiling of 30%.
+
+We assume that the chip feeds VDD and VSS at points on the tile's M7 straps.
+Each net gets an array at 40 um pitch in both directions, and the arrays are
+offset by 20 um from each other. Nominally the VDD points lie at
+(20 + 40i, 20 + 40j) um and the VSS points at (40 + 40i, 40 + 40j) um in die
+coordinates, and each point is moved in x to the centre of the nearest M7
+strap of its net. The exact coordinates used by the IR analysis are in the
+sign-off configuration of the tile (``signoff/mfe_tile.toml``, table
+``[power]``, key ``sources``), and the chip must feed the tile at those
+points.
+
+The specification's limit on static IR drop is 3% of the supply (18.9 mV) per
+rail, counted from the feed points. This is the block's share only. The drop
+in the chip's grid up to the feed points adds to it, so the chip's own budget
+must leave the tile its 3%. For the analysis each 128 x 64 macro counts
+2.0 mW and each 256 x 64 macro 1.5 mW, and the logic takes the activity of the
+workload simulation.
+
+Clocks
+======
+
+``core_clk`` (909 ps, 1.1 GHz) enters at the south-west corner from the
+chip's spine. Inside the tile a buffered trunk on M6 and M7 runs to the core
+centre and an H-tree feeds four quadrant taps, under which the leaf clusters
+and the SRAM clock pins hang. ``ring_clk`` (10 ns, 100 MHz, asynchronous to
+``core_clk``) enters on the north edge and has a small tree of its own.
+
+==============================  ============================================
+Budget                          Value
+==============================  ============================================
+``core_clk`` insertion delay    at most 350 ps, pin to register clock pins
+``core_clk`` skew               at most 80 ps
+setup uncertainty               3% of each period (27.3 ps core, 300 ps
+                                ring and shift)
+hold uncertainty                8 ps
+==============================  ============================================
+
+The chip only has to deliver ``core_clk`` to the corner pin. Its own skew
+between the tile's pin and the link partners' registers must be planned
+with the tile's insertion delay in mind, because the port budgets below
+count from the tile's mean clock arrival at its registers.
+
+Port timing
+===========
+
+Each budget is the external delay at the pin, measured from the mean clock
+arrival at the tile's registers in the clock named. The minimum delay is 0 at
+every port. Inputs are driven by a ``BUFx4`` cell and every port has a 10 fF
+load in the constraints.
+
+=============================================  =====  ======  ========
+Ports                                          Dir    Clock   Budget
+=============================================  =====  ======  ========
+``rx_valid``, ``rx_sop``, ``rx_data``          in     core    410 ps
+``tx_credit``                                  in     core    410 ps
+``tx_valid``, ``tx_sop``, ``tx_data``          out    core    455 ps
+``rx_credit``                                  out    core    455 ps
+``ring_in_valid``, ``ring_in_data``,           in     ring    4.0 ns
+``ring_rst_n``
+``ring_out_valid``, ``ring_out_data``          out    ring    4.0 ns
+``tile_id``                                    in     ring    4.0 ns
+``core_rst_n``, core ``scan_in`` and           both   core    364 ps
+``scan_out`` in mode ``func``
+scan and test ports in mode ``shift``          both   both    4.0 ns
+=============================================  =====  ======  ========
+
+Every link port goes straight to or from a register inside the tile.
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a two-flop synchronizer in each domain. Both clocks must run
+while their resets are asserted. Either reset may be used alone, and the other
+domain keeps running. The Tile interface, section Resets, gives the full
+behaviour. These are the points that the chip must arrange:
+
+* The link partners share the core reset. Each upstream sender starts with
+  eight credits for its input link, and each downstream egress device starts
+  with room for eight cells, so both ends of every link start with full
+  credits.
+* The tile takes its first beat on ``rx_*`` and ``tx_credit`` at the third
+  rising ``core_clk`` edge after ``core_rst_n`` rises, and nothing before.
+  ``rx_credit`` and ``tx_valid`` stay low during the reset.
+* The ring node takes its first frame at the third rising ``ring_clk`` edge
+  after ``ring_rst_n`` rises. The ring controller is reset with the ring.
+* During a core reset the ring answers requests for this tile with the status
+  ``CORE_RESET``. A request taken at the fourth rising ``ring_clk`` edge after
+  ``core_rst_n`` rises, or later, is executed.
+* No minimum pulse width is asked of either reset. The synchronizer clears
+  asynchronously and holds its domain in reset until the second clock edge
+  after the pin rises.
+
+Scan
+====
+
+The tile has full scan with SDFHx1 flops. This cell has only a QN output, so
+every flop inverts, and the pattern generator must model the inversion at each
+flop of a chain. Clock gates open while ``scan_en`` is high.
+
+=============  ======================================  ============  ==========
+Chains         Ports                                   Clock         Length
+=============  ======================================  ============  ==========
+16 core        ``scan_in[15:0]``, ``scan_out[15:0]``   ``core_clk``  787 or 788
+                                                                     flops each
+1 ring         ``scan_in[16]``, ``scan_out[16]``       ``ring_clk``  213 flops
+=============  ======================================  ============  ==========
+
+The lengths come from the depth-3 placement. Shift runs at 100 MHz on both
+clocks in mode ``shift``, with ``scan_en`` high and ``test_mode`` high.
+``test_mode`` takes the reset synchronizers out of the reset path and hands
+each reset pin straight to its logic. The four flops of the reset
+synchronizers keep their asynchronous clear and are not on any chain, so the
+tester holds both resets high while shifting. In functional use ``scan_en``
+and ``test_mode`` are tied low.
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout and the installed tools.
+
+==================  =========================================================
+View                Contents
+==================  =========================================================
+GDS                 the routed tile merged with the kit's cell layouts, seven
+                    metals, no shapes on M8, M9, V7 or V8
+LEF abstract        outline, pins and obstructions of the routed tile
+Liberty             timing model of the tile at the sign-off corners
+netlist             Verilog of the routed tile, with scan chains
+SPEF                parasitics extracted from the routed tile
+SDC                 constraints for the modes ``func`` and ``shift``
+technology script   one script that writes the seven-metal technology files
+                    from the installed kit, on which the kit's DRC and LVS
+                    decks run unchanged
+==================  =========================================================
+
+Open items
+==========
+
+At this point the routed views and sign-off are not complete. The GDS,
+netlist, SPEF and LEF abstract are written by the layout flow, but none of
+them has passed sign-off yet, and the layout stage does not yet write the
+Liberty model. The IR analysis at the feed points above has not been run on a
+signed-off layout. The README and the run table give the state of each check.
