@@ -3,7 +3,7 @@
 // queued as descriptors per input, granted to a set of outputs at once and
 // read out a single time through the crossbar to every granted output.
 module mfe_tile #(
-  parameter int DESC_DEPTH = 4
+  parameter int DESC_DEPTH = 3
 ) (
   // clocks and resets
   input  logic         core_clk,
