@@ -6,7 +6,8 @@ The architecture was reviewed against the requirements before design work,
 and each fault found is listed here with its fix and the test or run assigned
 to it. Findings R1 to R10 come from that review of the plan. R11 was found
 when the RTL sized the pending-header FIFO. It changes the architecture, so it
-is listed here with its failing case, and its fix replaces that of R2.
+is listed here with its failing case, and its fix replaces that of R2. R12
+was found by the Murphi allocator model and adds to the fix of R6.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +125,20 @@ is listed here with its failing case, and its fix replaces that of R2.
      - ``+test=ring``: table updates under full-rate multicast on one bank at
        ``DESC_DEPTH`` 3 and 8, no header lost. ``+test=multicast``: output
        starved while eight cells wait on one input.
+   * - R12
+     - high
+     - An input's oldest cell waits for an output whose credits come back one
+       at a time. While that output has no credit the input may pass over the
+       cell without limit, so it starts younger cells to other outputs and its
+       stream is busy in the cycle the credit returns. The output gives the
+       credit to another input whose stream is idle, and the cell can wait
+       for ever (case 4 of the protocol models). The one pass-over allowed
+       while outputs are only busy does not apply, because the passes are
+       taken while the output has no credit.
+     - Each output without credit is reserved for one input whose oldest
+       descriptor needs it, picked round-robin, and grants only that input
+       until it has granted it. The reservation is a registered one-hot set
+       of inputs, so the one-cycle credit loop is not lengthened.
+     - Murphi allocator model, bounded wait of the oldest cell (``make
+       model``), and its broken variant without the reservation (``make
+       model-broken``). ``+test=multicast``: credit-starved oldest cell.

@@ -234,6 +234,24 @@ some outputs without credits and on others that are busy counts as busy.
 Without this rule the last copy of a multicast cell can lose to the phase of
 other inputs' grants for ever.
 
+The unlimited pass-over has a hazard of its own. While the oldest descriptor's
+output has no credit, its input keeps starting younger cells, so its stream is
+busy in the cycle in which a credit comes back, and the output gives the credit
+to an input whose stream is idle. With credits returned one at a time this can
+repeat without end (finding R12 of the Design review). Each output therefore
+keeps a credit reservation, a registered one-hot set of inputs. While the
+output has no credit and no reservation, it is reserved for one input whose
+oldest descriptor needs it, picked round-robin after the last holder. A
+reserved output grants only its holder, both in the exact mask at the grant
+and in the other inputs' request stage, where it counts as out of credits. The
+reservation ends when the output grants the holder, or when the holder's
+oldest descriptor no longer needs the output. When the credit comes back the
+output waits for the holder's stream, at most one cell time, and the holder's
+oldest descriptor then wins its request because it is the oldest with an
+available output. The reservation is read from a flop at the grant, so the
+one-cycle credit loop gains only one gate input. An output that has credits is
+never reserved, so full-rate traffic within its credits is not affected.
+
 A link has eight slots and eight credits but only ``DESC_DEPTH`` descriptor
 entries. A header waits in the pending-header FIFO of its link until the
 lookup serves it. The lookup serves a link only when the link has a free
@@ -715,8 +733,8 @@ targets of this document.
 The link credit and ordering rules are model-checked in Murphi before the
 allocator's RTL is written. One model covers the messages (cells, credits,
 slots, and the ring handshake with each reset alone). The other follows the
-allocator pipeline cycle by cycle, with its pending headers, pass-over rule and
-credit counters, at two inputs, two outputs and a queue of two. Both run by
+allocator pipeline cycle by cycle, with its pending headers, pass-over rule,
+credit reservation and credit counters, at two inputs, two outputs and a queue of two. Both run by
 ``make model``, outside CI.
 
 The figures in this document come from the first synthesis and the depth-3
@@ -750,6 +768,10 @@ the RTL.
 * An input's stream counts as busy for 16 cycles after its grant rather than
   until its last read. Sixteen cycles is one cell time, so the cells of one
   input still follow each other without a gap.
+* An output without credit is reserved for one input whose oldest descriptor
+  needs it, which the plan does not have. Without it an oldest cell can be
+  starved when credits come back one at a time (finding R12 of the Design
+  review).
 * ``tx_credit`` is registered at the pin and counted a cycle later, so that
   the 410 ps input delay stays out of the one-cycle credit loop.
 * The link pins are on M4 and the north and south pins on M5. The plan also
@@ -782,6 +804,9 @@ decisions that they check, and that the design takes, are these:
   counter, and each copy spends one output credit at its grant.
 * An input requests an output only for its oldest descriptor that still needs
   it, and passes over the oldest once while its outputs are only busy.
+* An output without credit is reserved for one input whose oldest descriptor
+  needs it and then grants only that input, so the oldest cell of an input
+  cannot be starved by credits that come back one at a time.
 
 References
 ==========

@@ -1,7 +1,8 @@
 -- Egress allocator of the tile, one rule firing per core cycle.
 -- Cells arrive into slots, wait as pending headers, pass the lookup into the
 -- descriptor queues, are requested a cycle ahead and granted per output round
--- robin under exact availability, then read by one stream per input.
+-- robin under exact availability, then read by one stream per input. An output
+-- without credit is reserved for one input whose oldest descriptor needs it.
 -- Sizes are cut down to finish within five minutes: 3 slots, a queue of 2, a
 -- header FIFO of 1, one output credit, a cell time of 2 cycles, and input 1
 -- sends only unicast cells to output 0.
@@ -15,6 +16,8 @@ const
   OUT_CREDITS: 1;
   CELL_TIME: 2;
   PASS_LIMIT: true;
+  RESERVATION: true;
+  CHECK_WAIT: true;
   WAIT_BOUND: 8;
 
 type
@@ -65,6 +68,8 @@ type
     downstream: out_count_t;
     busy: time_t;
     pointer: input_t;
+    reserved: boolean;
+    holder: input_t;
   end;
 
 var
@@ -83,6 +88,13 @@ begin
     endif;
   endfor;
   return DESC_DEPTH;
+end;
+
+-- credited for this input: has a credit and no reservation for another input
+function credited(output: output_t; input: input_t): boolean;
+begin
+  return outputs[output].credits > 0
+         & (!outputs[output].reserved | outputs[output].holder = input);
 end;
 
 function residual_empty(header: header_t): boolean;
@@ -154,6 +166,8 @@ begin
     outputs[output].downstream := 0;
     outputs[output].busy := 0;
     outputs[output].pointer := 0;
+    outputs[output].reserved := false;
+    outputs[output].holder := 0;
   endfor;
   lookup_valid := false;
   undefine lookup_input;
@@ -186,9 +200,18 @@ var
   header: header_t;
   served: boolean;
   credit_return: boolean;
+  head_needs: array [input_t] of array [output_t] of boolean;
+  reserved_credit: array [input_t] of array [output_t] of boolean;
 begin
   old := inputs;
   old_outputs := outputs;
+  for input: input_t do
+    for output: output_t do
+      head_needs[input][output] := old[input].queue_count > 0
+                                   & old[input].queue[0].outputs[output];
+      reserved_credit[input][output] := credited(output, input);
+    endfor;
+  endfor;
 
   -- output arbiters, exact availability
   for output: output_t do
@@ -200,7 +223,8 @@ begin
         if !granted[output]
            & old[candidate].request_valid
            & old[candidate].request_outputs[output]
-           & old[candidate].stream.left = 0 then
+           & old[candidate].stream.left = 0
+           & (!old_outputs[output].reserved | old_outputs[output].holder = candidate) then
           granted[output] := true;
           grant_input[output] := candidate;
         endif;
@@ -214,7 +238,7 @@ begin
       index := queue_find(input, old[input].request_slot);
       assert index < DESC_DEPTH "grant for a descriptor that left its queue";
       oldest_has_credit := exists output: output_t do
-        old[input].queue[0].outputs[output] & old_outputs[output].credits > 0 endexists;
+        old[input].queue[0].outputs[output] & reserved_credit[input][output] endexists;
       if index > 0 & oldest_has_credit then
         inputs[input].pass_used := true;
       endif;
@@ -244,6 +268,25 @@ begin
       endif;
     endif;
   endfor;
+
+  -- Reservation, set only while the output has no credit and cleared by the
+  -- grant to its holder. The holder is kept as the round-robin pointer.
+  if RESERVATION then
+    for output: output_t do
+      if old_outputs[output].reserved then
+        outputs[output].reserved := !granted[output]
+                                    & head_needs[old_outputs[output].holder][output];
+      elsif old_outputs[output].credits = 0 then
+        for step: input_t do
+          candidate := (old_outputs[output].holder + 1 + step) % INPUTS;
+          if !outputs[output].reserved & head_needs[candidate][output] then
+            outputs[output].reserved := true;
+            outputs[output].holder := candidate;
+          endif;
+        endfor;
+      endif;
+    endfor;
+  endif;
 
   -- downstream credit return
   for output: output_t do
@@ -297,7 +340,7 @@ begin
     chosen := DESC_DEPTH;
     for output: output_t do
       blocked[output] := false;
-      usable[output] := old_outputs[output].busy <= 1 & old_outputs[output].credits > 0;
+      usable[output] := old_outputs[output].busy <= 1 & reserved_credit[input][output];
     endfor;
 
     if old[input].stream.left <= 1 & old[input].queue_count > 0 then
@@ -311,7 +354,7 @@ begin
             -- pass over: unlimited without credits, once when only busy
             may_pass := !(exists output: output_t do
                             old[input].queue[position].outputs[output]
-                            & old_outputs[output].credits > 0 endexists)
+                            & reserved_credit[input][output] endexists)
                         | !PASS_LIMIT | !old[input].pass_used;
             for output: output_t do
               if old[input].queue[position].outputs[output] then
@@ -401,7 +444,7 @@ begin
 
   -- wait of the oldest descriptor while an output it needs has credit
   for input: input_t do
-    if inputs[input].queue_count = 0
+    if !CHECK_WAIT | inputs[input].queue_count = 0
        | (old[input].queue_count > 0 & inputs[input].queue[0].slot != old[input].queue[0].slot)
        | (exists output: output_t do granted[output] & grant_input[output] = input endexists
           & old[input].request_slot = inputs[input].queue[0].slot) then

@@ -2,7 +2,9 @@
 // Requests are registered a cycle ahead from availability predicted for the grant
 // cycle. In the grant cycle each output grants one input, masked by exact
 // availability (output free, credit above zero, input stream idle), and the grant,
-// credit decrement and availability flags close in that one cycle.
+// credit decrement and availability flags close in that one cycle. An output out of
+// credits is reserved for one input whose oldest descriptor needs it, and then
+// grants only that input, so a returned credit cannot go to an idle bystander.
 module mfe_allocator #(
   parameter int DESC_DEPTH = 4
 ) (
@@ -41,6 +43,8 @@ module mfe_allocator #(
   logic [15:0] output_credit;
   logic [15:0] output_grant;
   logic [15:0] select [16];
+  logic [15:0] reserve_valid;
+  logic [15:0] reserve_input [16];
 
   // state by input
   logic [3:0]  input_count [16];
@@ -54,6 +58,7 @@ module mfe_allocator #(
   logic [2:0]  grant_slot [16];
   logic [2:0]  grant_entry [16];
   logic [15:0] grant_passing;
+  logic [15:0] head_needs [16];
 
   // grant cycle
   logic [15:0] arbiter_request [16];
@@ -61,12 +66,28 @@ module mfe_allocator #(
   logic [15:0] grant_any;
   logic [15:0] input_granted;
 
+  // first set bit, lowest index first
+  function automatic logic [15:0] first_set(input logic [15:0] value);
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      first_set[k] = value[k] & !seen;
+      seen = seen | value[k];
+    end
+  endfunction
+
   // request stage
   for (genvar i = 0; i < 16; i++) begin : g_input
     logic [15:0] next_outputs;
     logic [2:0]  next_slot;
     logic [2:0]  next_entry;
     logic        next_passing;
+    logic [15:0] credit_view;
+
+    // an output reserved for another input counts as out of credits
+    for (genvar o = 0; o < 16; o++) begin : g_view
+      assign credit_view[o] = output_credit[o] & (!reserve_valid[o] | reserve_input[o][i]);
+    end
 
     mfe_request_select #(
       .DESC_DEPTH (DESC_DEPTH)
@@ -75,7 +96,7 @@ module mfe_allocator #(
       .entry_slot      (entry_slot[3*ENTRIES*i +: 3*ENTRIES]),
       .entry_residual  (entry_residual[16*ENTRIES*i +: 16*ENTRIES]),
       .output_free     (output_free_predicted),
-      .output_credit   (output_credit),
+      .output_credit   (credit_view),
       .input_idle      (input_idle_predicted[i]),
       .pass_used       (pass_used[i]),
       .request_outputs (next_outputs),
@@ -106,7 +127,10 @@ module mfe_allocator #(
     assign enable = output_free[o] & output_credit[o];
 
     for (genvar i = 0; i < 16; i++) begin : g_request
-      assign arbiter_request[o][i] = request_outputs[i][o] & input_idle[i] & enable;
+      logic allowed;
+
+      assign allowed = !reserve_valid[o] | reserve_input[o][i];
+      assign arbiter_request[o][i] = request_outputs[i][o] & input_idle[i] & enable & allowed;
     end
 
     mfe_round_robin #(
@@ -165,6 +189,54 @@ module mfe_allocator #(
 
     assign credit_count[4*o +: 4] = credit[o];
     assign output_select[16*o +: 16] = select[o];
+  end
+
+  // oldest descriptor's outputs
+  for (genvar i = 0; i < 16; i++) begin : g_head
+    assign head_needs[i] = entry_residual[16*ENTRIES*i +: 16] & {16{entry_valid[ENTRIES*i]}};
+  end
+
+  // Credit reservation. It is set only while the output has no credit, and the
+  // arbiter clears it by granting the holder. The last holder stays in
+  // reserve_input as the round-robin pointer for the next reservation.
+  for (genvar o = 0; o < 16; o++) begin : g_reserve
+    logic [15:0] waiting;
+    logic [15:0] after_holder;
+    logic [15:0] waiting_after;
+    logic [15:0] pick;
+    logic        holder_waits;
+
+    // The queue clears a granted output a cycle after the grant, so an input
+    // granted this output in the last cycle is not counted as waiting for it.
+    for (genvar i = 0; i < 16; i++) begin : g_waiting
+      assign waiting[i] = head_needs[i][o] & !input_grant_outputs[16*i + o];
+    end
+
+    // round robin after the last holder
+    always_comb begin
+      logic seen;
+      seen = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        after_holder[k] = seen;
+        seen = seen | reserve_input[o][k];
+      end
+    end
+
+    assign waiting_after = waiting & after_holder;
+    assign pick = (|waiting_after) ? first_set(waiting_after) : first_set(waiting);
+    assign holder_waits = |(waiting & reserve_input[o]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        reserve_valid[o] <= 1'b0;
+        reserve_input[o] <= '0;
+      end else if (reserve_valid[o]) begin
+        reserve_valid[o] <= holder_waits & !grant_any[o];
+      end else if (!output_credit[o] & (|waiting)) begin
+        reserve_valid[o] <= 1'b1;
+        reserve_input[o] <= pick;
+      end
+    end
   end
 
   // input stream state and pass-over flag
