@@ -1,0 +1,234 @@
+source [file join [file dirname [info script]] settings.tcl]
+open_stage_corners 8_repair
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# clock wires on M5 and up
+set_wire_rc -clock -layer M5
+set clock_min_layer M6
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers, so they join the register tree afterwards.
+set core_clock_net [get_nets -of_objects [get_ports core_clk]]
+set sram_clock_pins {}
+foreach pin [get_pins -of_objects $core_clock_net -filter "direction == input"] {
+  if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+    lappend sram_clock_pins [get_full_name $pin]
+  }
+}
+foreach pin $sram_clock_pins {
+  disconnect_pin [get_full_name $core_clock_net] $pin
+}
+puts "SRAM clock pins held apart: [llength $sram_clock_pins]"
+
+# register and clock gate sinks
+set sinks {}
+foreach pin [get_pins -of_objects $core_clock_net -filter "direction == input"] {
+  set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+  lappend sinks [list [get_full_name $pin] [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+foreach sink $sinks {
+  disconnect_pin [get_full_name $core_clock_net] [lindex $sink 0]
+}
+
+proc clock_buffer {name master x y input_net} {
+  make_instance $name $master
+  place_inst -name $name -location [list $x $y] -status PLACED
+  make_net ${name}_out
+  connect_pin $input_net $name/A
+  connect_pin ${name}_out $name/Y
+  return ${name}_out
+}
+
+# trunk, south-west entry to the core centre
+# SLVT is allowed on these few buffers to keep the insertion delay short.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set centre_buffer BUFx24_ASAP7_75t_SL
+set trunk_step 200.0
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set entry_x [expr {[$port_box xCenter] / double($dbu)}]
+set entry_y [expr {[$core yMin] / double($dbu) + 1.0}]
+set trunk_length [expr {abs($centre_x - $entry_x) + abs($centre_y - $entry_y)}]
+set trunk_buffers [expr {int(ceil($trunk_length / $trunk_step))}]
+set net [get_full_name $core_clock_net]
+set trunk_nets {}
+for {set step 0} {$step <= $trunk_buffers} {incr step} {
+  set share [expr {double($step) / $trunk_buffers}]
+  set x [expr {$entry_x + $share * ($centre_x - $entry_x)}]
+  set y [expr {$entry_y + $share * ($centre_y - $entry_y)}]
+  set master [expr {$step == $trunk_buffers ? $centre_buffer : $trunk_buffer}]
+  set net [clock_buffer clock_trunk_$step $master $x $y $net]
+  lappend trunk_nets $net
+}
+
+# H-tree from the centre to the quadrant taps
+# A second level of sixteen taps left the builder 64 ps of skew between
+# unevenly loaded taps, against 12 ps with four.
+set tree_buffer BUFx16f_ASAP7_75t_L
+set quarter_x [expr {[$core dx] / 4.0 / $dbu}]
+set quarter_y [expr {[$core dy] / 4.0 / $dbu}]
+set taps {}
+foreach {side_x side_y} {-1 -1 1 -1 -1 1 1 1} {
+  set x [expr {$centre_x + $side_x * $quarter_x}]
+  set y [expr {$centre_y + $side_y * $quarter_y}]
+  lappend taps [list [clock_buffer clock_h1_[llength $taps] $tree_buffer $x $y $net] $x $y]
+}
+
+# each sink to its nearest tap
+proc nearest_tap {taps x y} {
+  set best {}
+  set best_distance 1e30
+  foreach tap $taps {
+    lassign $tap tap_net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $best_distance} {
+      set best $tap_net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+foreach sink $sinks {
+  lassign $sink pin x y
+  connect_pin [nearest_tap $taps $x $y] $pin
+}
+set tap_nets {}
+foreach tap $taps {
+  set tap_net [lindex $tap 0]
+  lappend tap_nets $tap_net
+  puts "Tap $tap_net: [llength [get_pins -of_objects [get_nets $tap_net] -filter {direction == input}]] sinks"
+}
+
+# trunk and H-tree at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+detailed_placement
+
+# leaf trees, gated branches and the ring clock
+# The trunk and H-tree are held while the builder grows the clusters under
+# each tap and balances the gated branches against the rest.
+set held_cells [get_cells {clock_trunk_* clock_h*}]
+set_dont_touch [get_nets $trunk_nets]
+set_dont_touch $held_cells
+set leaf_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $leaf_buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none
+unset_dont_touch [get_nets $trunk_nets]
+unset_dont_touch $held_cells
+foreach tap_net $tap_nets {
+  if {[llength [get_pins -of_objects [get_nets $tap_net] -filter "direction == input"]] == 0} {
+    error "tap $tap_net lost its loads"
+  }
+}
+
+# ungated leaf nets under the taps
+proc leaf_nets {net_name} {
+  set leaves {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      set leaves [concat $leaves [leaf_nets [get_full_name $output]]]
+    } elseif {[get_property $pin is_register_clock] && $net_name ni $leaves} {
+      lappend leaves $net_name
+    }
+  }
+  return $leaves
+}
+set leaves {}
+foreach tap_net $tap_nets {
+  foreach net [leaf_nets $tap_net] {
+    set driver [$block findInst [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]]
+    lappend leaves [list $net [expr {[[$driver getBBox] xCenter] / double($dbu)}] [expr {[[$driver getBBox] yCenter] / double($dbu)}]]
+  }
+}
+puts "Ungated leaf nets: [llength $leaves]"
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the net
+# that feeds the nearest leaf buffer, so that it is clocked with the leaf's
+# registers and loads no leaf with the long wire to the macro edge.
+set sram_buffer BUFx16f_ASAP7_75t_L
+set sram_macros {}
+foreach pin $sram_clock_pins {
+  dict lappend sram_macros [get_full_name [get_cells -of_objects [get_pins $pin]]] $pin
+}
+set sram_index 0
+dict for {macro pins} $sram_macros {
+  set inst [$block findInst $macro]
+  set box [[$inst findITerm [get_property [get_pins [lindex $pins 0]] lib_pin_name]] getBBox]
+  set pin_x [expr {[$box xCenter] / double($dbu)}]
+  set pin_y [expr {[$box yCenter] / double($dbu)}]
+  set leaf [nearest_tap $leaves $pin_x $pin_y]
+  set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+  set feed [get_full_name [get_nets -of_objects [get_pins -of_objects $leaf_driver -filter "direction == input"]]]
+  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
+  set net [clock_buffer clock_sram_$sram_index $sram_buffer [expr {$pin_x + $side * 2.0}] $pin_y $feed]
+  foreach pin $pins {
+    connect_pin $net $pin
+  }
+  puts "SRAM $macro clocked from $feed"
+  incr sram_index
+}
+detailed_placement
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -clock core_clk -corner ss
+report_corner_slack
+
+# a buffer at every port
+# Each switching port must meet a buffer before any logic, and the clock
+# ports already have the tree's. Ports under case analysis get one too.
+set port_buffer BUFx4f_ASAP7_75t_L
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in {core_clk ring_clk}} {
+    continue
+  }
+  set net [get_nets -of_objects [get_ports $name]]
+  set pins [get_pins -of_objects $net]
+  if {[llength $pins] == 1 && [string match BUF* [get_property [get_cells -of_objects $pins] ref_name]]} {
+    continue
+  }
+  insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "Port buffers added: $port_buffers"
+detailed_placement
+
+# setup and hold at both corners
+# A few ps of hold are kept in hand for the routed wires.
+set hold_margin 10
+set_max_fanout $max_fanout [current_design]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+# timing after the tree
+report_clock_latency -clock core_clk -corner ss
+report_clock_latency -clock ring_clk -corner ss
+report_corner_slack
+report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner ff -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_design_area
+
+save_stage 9_cts

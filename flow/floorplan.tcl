@@ -1,0 +1,151 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# read design
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib $liberty_files {
+  read_liberty $lib
+}
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+source $rc_file
+set_dont_use $dont_use_cells
+
+# measured area, flops at their scan size
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match $scan_flop_pattern [$master getName]]} {
+    set master [$db findMaster [scan_twin [$master getName]]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# core outline
+set table_height [expr {[[$db findMaster $table_master] getHeight] / double($dbu)}]
+set table_width [expr {[[$db findMaster $table_master] getWidth] / double($dbu)}]
+set buffer_height [expr {[[$db findMaster $buffer_master] getHeight] / double($dbu)}]
+set buffer_width [expr {[[$db findMaster $buffer_master] getWidth] / double($dbu)}]
+set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+# The table row sits flush with the north edge: the height is the rows that
+# the macro spans plus whole steps of the macro grid, and the macro's top
+# stays 0.12 um under the core edge, too little for a row.
+set table_rows [expr {int(ceil($table_height / $row_height - 1e-6))}]
+set table_span [expr {$table_rows * $row_height}]
+set core_height [expr {$table_span + round(($core_height - $table_span) / $macro_grid) * $macro_grid}]
+set core_width [expr {ceil($core_area / $core_height / $macro_grid) * $macro_grid}]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f%% at start)" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+
+# routing tracks
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+# M2 repeats a pattern of seven tracks in each row
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+
+# group tables, north edge
+# Two facing pairs: the first and third face east, the second and fourth
+# west, so each channel between a pair holds the lookup for two banks.
+# Backs meet with the least gap that keeps both on the site grid.
+proc on_sites {offset} {
+  global site_width
+  return [expr {ceil($offset / $site_width - 1e-6) * $site_width}]
+}
+set table_y [expr {$core_top - $table_span}]
+set table_pitch [on_sites [expr {$table_width + $macro_channel}]]
+set table_back [on_sites $table_width]
+set table_row_width [expr {2 * $table_pitch + $table_back + $table_width}]
+set table_x [expr {$core_left + round(($core_width - $table_row_width) / 2.0 / $macro_grid) * $macro_grid}]
+set bank 0
+foreach table [macros_of $table_master] {
+  set x [expr {$table_x + ($bank / 2) * ($table_pitch + $table_back) + ($bank % 2) * $table_pitch}]
+  set orientation [expr {$bank % 2 == 0 ? "MY" : "R0"}]
+  place_macro -macro_name [$table getName] -location [list $x $table_y] -orientation $orientation -exact
+  incr bank
+}
+
+# cell buffers, centre west
+# Pairs 0 to 3 form the north row and 4 to 7 the south row, each macro
+# mirrored so that its pins face the channel on its east side.
+set buffer_gap [expr {($table_y - $core_bottom - 2 * $buffer_height) / 3.0}]
+set south_y [expr {$core_bottom + round($buffer_gap / $macro_grid) * $macro_grid}]
+set north_y [expr {$south_y + ceil(($buffer_height + $buffer_gap) / $macro_grid - 1e-6) * $macro_grid}]
+set columns [list [on_sites $west_strip]]
+for {set column 1} {$column < 4} {incr column} {
+  lappend columns [on_sites [expr {[lindex $columns end] + $buffer_width + $macro_channel}]]
+}
+for {set pair 0} {$pair < 8} {incr pair} {
+  set buffer [get_cells -filter "ref_name == $buffer_master" "*g_buffer\\\[$pair\\\]*"]
+  set x [expr {$core_left + [lindex $columns [expr {$pair % 4}]]}]
+  set y [expr {$pair < 4 ? $north_y : $south_y}]
+  place_macro -macro_name [get_full_name $buffer] -location [list $x $y] -orientation MY -exact
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# rows around the macros
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# clock and reset within 10 um of the south-west corner
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$core_left + 1.0}] 0] -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$core_left + 3.0}] 0] -force_to_die_boundary
+
+# links, one slice of the edge each, link 0 in the north
+set link_span [expr {$core_height / 16.0}]
+for {set link 0} {$link < 16} {incr link} {
+  set low [expr {$core_top - ($link + 1) * $link_span}]
+  set high [expr {$core_top - $link * $link_span}]
+  set inputs [list rx_valid\[$link\] rx_sop\[$link\] rx_credit\[$link\]]
+  set outputs [list tx_valid\[$link\] tx_sop\[$link\] tx_credit\[$link\]]
+  for {set bit [expr {32 * $link}]} {$bit < 32 * ($link + 1)} {incr bit} {
+    lappend inputs rx_data\[$bit\]
+    lappend outputs tx_data\[$bit\]
+  }
+  set_io_pin_constraint -region left:$low-$high -pin_names $inputs
+  set_io_pin_constraint -region right:$low-$high -pin_names $outputs
+}
+
+# ring over the table row
+set ring_ports [get_ports {ring_* tile_id*}]
+set_io_pin_constraint -region top:$table_x-[expr {$table_x + $table_row_width}] \
+  -pin_names [lmap port $ring_ports {get_full_name $port}]
+
+# test ports south, clear of the clock corner
+set test_ports [get_ports {scan_* test_mode}]
+set_io_pin_constraint -region bottom:[expr {$core_left + 20.0}]-[expr {$core_right - 20.0}] \
+  -pin_names [lmap port $test_ports {get_full_name $port}]
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+save_stage 1_floorplan

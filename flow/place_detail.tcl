@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] settings.tcl]
+open_stage 6_stitch
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies reach every placed cell
+global_connect
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 7_dpl

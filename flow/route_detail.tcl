@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+open_stage_corners 10_grt
+set_propagated_clock [all_clocks]
+set_thread_count 8
+
+# detailed route on the global guides
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
+detailed_route -output_drc $results/11_drt.drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+
+# antennas
+check_antennas -report_file $results/11_drt.antenna.rpt
+
+save_stage 11_drt
