@@ -94,18 +94,25 @@ set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports {scan_en test_mode
 # in place of a clock group, so that layout keeps the wires short, and its hold
 # check is dropped because the receiving side does not sample on a fixed edge.
 # ring_request enters the first stage of the register block's synchronizer.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_cells {u_regs.u_request_sync.first_stage*}]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_cells {u_regs.u_request_sync.first_stage*}]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_ring_node.ring_request$*}] -to [get_cells {u_regs.u_request_sync.first_stage*}]
+set_false_path -hold -from [get_cells {u_ring_node.ring_request$*}] -to [get_cells {u_regs.u_request_sync.first_stage*}]
 # The request frame is held from before ring_request rises until after the core
 # acknowledges, so it is stable two core edges before the core can read it.
 set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_ring_node.ring_request_frame*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_ring_node.ring_request_frame*}] -to [get_clocks core_clk]
 
 # core to ring crossing
-# core_ack and the core's synchronized reset enter only the first stages of the ring node's synchronizers.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
+# core_ack and the core's synchronized reset enter only the first stages of the
+# ring node's synchronizers. The bound starts at those two flops, as in the
+# shift mode, where core_rst_n reaches the same first stage.
+set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_regs.core_ack$* u_core_reset_sync.second_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
+set_false_path -hold -from [get_cells {u_regs.core_ack$* u_core_reset_sync.second_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
+# A core reset is asserted through the clear pins of the core's reset
+# synchronizer, so core_rst_n also reaches the ring node's synchronizer
+# without a core clock edge. It gets the same bound.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_cells {u_ring_node.u_core_reset_sync.first_stage*}]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells {u_ring_node.u_core_reset_sync.first_stage*}]
 # The response is held from before core_ack rises until after the request falls,
 # and the ring node loads it only once the synchronized acknowledge is high.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_regs.core_response_*}] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]
+set_false_path -hold -from [get_cells {u_regs.core_response_*}] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]

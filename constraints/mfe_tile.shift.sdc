@@ -79,16 +79,19 @@ set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports {scan_en test_mode
 # functional bound of one core period (909 ps) and drop their hold check.
 set crossing_bound 909
 # ring_request enters the first stage of the register block's synchronizer.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_cells {u_regs.u_request_sync.first_stage*}]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_cells {u_regs.u_request_sync.first_stage*}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells {u_ring_node.ring_request$*}] -to [get_cells {u_regs.u_request_sync.first_stage*}]
+set_false_path -hold -from [get_cells {u_ring_node.ring_request$*}] -to [get_cells {u_regs.u_request_sync.first_stage*}]
 # The request frame is held from before ring_request rises until after the core acknowledges.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells {u_ring_node.ring_request_frame*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_ring_node.ring_request_frame*}] -to [get_clocks core_clk]
 
 # core to ring crossing
-# core_ack and the core's reset enter only the first stages of the ring node's synchronizers.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
+# core_ack and the core's synchronized reset enter only the first stages of the
+# ring node's synchronizers. The bound starts at those two flops, not at the
+# clock: test_mode hands core_rst_n to the same first stage, and that port path
+# keeps its own input delay.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells {u_regs.core_ack$* u_core_reset_sync.second_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
+set_false_path -hold -from [get_cells {u_regs.core_ack$* u_core_reset_sync.second_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
 # The response is held from before core_ack rises until after the request falls.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells {u_regs.core_response_*}] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]
+set_false_path -hold -from [get_cells {u_regs.core_response_*}] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]

@@ -209,8 +209,6 @@ puts "Port buffers added: $port_buffers"
 detailed_placement
 
 # setup and hold at both corners
-# A few ps of hold are kept in hand for the routed wires.
-set hold_margin 10
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -25,11 +25,15 @@ write_verilog $results/final.v
 write_abstract_lef $results/$design.lef
 
 # timing on extracted wires
-# The platform's extraction rules describe its nine-metal stack, whose M1 to
-# M7 are the layers used here. Sign-off extracts afresh with its own rules.
+# No rules file is named, so the extraction works from the seven-metal LEF
+# scaled to the layer values of the seven-metal RC file read with the
+# stage. The platform's rules describe its nine-metal stack, whose M8 above
+# M7 is not built here. Sign-off extracts afresh with its own rules.
 file delete -force $results/final.spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics
 write_spef $results/final.spef
+read_spef -corner ss $results/final.spef
+read_spef -corner ff $results/final.spef
 report_clock_latency -clock core_clk -corner ss
 report_clock_latency -clock ring_clk -corner ss
 report_corner_slack

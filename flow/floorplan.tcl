@@ -74,14 +74,16 @@ make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
 # group tables, north edge
 # Two facing pairs: the first and third face east, the second and fourth
 # west, so each channel between a pair holds the lookup for two banks.
-# Backs meet with the least gap that keeps both on the site grid.
+# Backs meet with the least gap on the site grid that keeps the M4
+# obstructions, which reach the macro edges, at the M4 spacing.
 proc on_sites {offset} {
   global site_width
   return [expr {ceil($offset / $site_width - 1e-6) * $site_width}]
 }
+set m4_spacing [expr {[[[$db getTech] findLayer M4] getSpacing] / double($dbu)}]
 set table_y [expr {$core_top - $table_span}]
 set table_pitch [on_sites [expr {$table_width + $macro_channel}]]
-set table_back [on_sites $table_width]
+set table_back [on_sites [expr {$table_width + $m4_spacing}]]
 set table_row_width [expr {2 * $table_pitch + $table_back + $table_width}]
 set table_x [expr {$core_left + round(($core_width - $table_row_width) / 2.0 / $macro_grid) * $macro_grid}]
 set bank 0
@@ -98,15 +100,54 @@ foreach table [macros_of $table_master] {
 set buffer_gap [expr {($table_y - $core_bottom - 2 * $buffer_height) / 3.0}]
 set south_y [expr {$core_bottom + round($buffer_gap / $macro_grid) * $macro_grid}]
 set north_y [expr {$south_y + ceil(($buffer_height + $buffer_gap) / $macro_grid - 1e-6) * $macro_grid}]
-set columns [list [on_sites $west_strip]]
-for {set column 1} {$column < 4} {incr column} {
-  lappend columns [on_sites [expr {[lindex $columns end] + $buffer_width + $macro_channel}]]
+
+# Offset in dbu of a macro's first signal pin centre past the track before it
+proc pin_track_offset {inst layer_name} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  set lines [$grid getGridX]
+  set origin [lindex $lines 0]
+  set pitch [expr {[lindex $lines 1] - $origin}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      return [list [expr {(([$box xMin] + [$box xMax]) / 2 - $origin) % $pitch}] $pitch]
+    }
+  }
+  error "[$inst getName] has no signal pin"
 }
-for {set pair 0} {$pair < 8} {incr pair} {
-  set buffer [get_cells -filter "ref_name == $buffer_master" "*g_buffer\\\[$pair\\\]*"]
-  set x [expr {$core_left + [lindex $columns [expr {$pair % 4}]]}]
-  set y [expr {$pair < 4 ? $north_y : $south_y}]
-  place_macro -macro_name [get_full_name $buffer] -location [list $x $y] -orientation MY -exact
+
+# The pins are one M4 track wide and reached from M5. Site and M5 pitch
+# repeat only every eight sites, so each column moves east by whole sites
+# until its pins see the M5 tracks exactly as the first column's do. Pins
+# centred 4 to 10 nm west of a track, where the first column's sit 8 nm
+# east of one, left hundreds of spacing faults and shorts at the pin edge.
+set site_dbu [expr {round($site_width * $dbu)}]
+set column_x [on_sites $west_strip]
+set pin_offset {}
+for {set column 0} {$column < 4} {incr column} {
+  set north [get_full_name [get_cells -filter "ref_name == $buffer_master" "*g_buffer\\\[$column\\\]*"]]
+  set south [get_full_name [get_cells -filter "ref_name == $buffer_master" "*g_buffer\\\[[expr {$column + 4}]\\\]*"]]
+  set x [expr {$core_left + $column_x}]
+  place_macro -macro_name $north -location [list $x $north_y] -orientation MY -exact
+  set north_inst [$block findInst $north]
+  lassign [pin_track_offset $north_inst M5] offset pitch
+  $north_inst setPlacementStatus PLACED
+  if {$pin_offset eq ""} {
+    set pin_offset $offset
+  }
+  set shift 0
+  while {($offset + $shift * $site_dbu) % $pitch != $pin_offset} {
+    incr shift
+    if {$shift > $pitch} {
+      error "no site shift aligns column $column with the M5 tracks"
+    }
+  }
+  set x [expr {$x + $shift * $site_width}]
+  place_macro -macro_name $north -location [list $x $north_y] -orientation MY -exact
+  place_macro -macro_name $south -location [list $x $south_y] -orientation MY -exact
+  puts [format "Buffer column %d at %.3f um, %d sites east, pins %d nm past an M5 track" \
+    $column $x $shift [expr {round(1000.0 * $pin_offset / $dbu)}]]
+  set column_x [on_sites [expr {$x - $core_left + $buffer_width + $macro_channel}]]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -7,17 +7,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid
+# rails and M7 straps
+# V6 cuts at the default pitch break the deck's cut spacing, so every stack
+# through V6 takes the wider cut pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -pitch $strap_pitch_m6 \
-  -offset [expr {2.5 * $row_height - $strap_width_m6 / 2.0}] \
-  -spacing [expr {$strap_pitch_m6 / 2.0 - $strap_width_m6}] -extend_to_boundary
 add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 \
   -spacing [expr {$strap_pitch_m7 / 2.0 - $strap_width_m7}] -offset 1.08 -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M7}
-# V6 cuts at the default pitch break the deck's cut spacing
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $via_cut_pitch
 
 # macro supply pins on M4, reached from the M7 straps
 define_pdn_grid -name macros -macro -voltage_domains CORE \
@@ -25,6 +22,60 @@ define_pdn_grid -name macros -macro -voltage_domains CORE \
 add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch $via_cut_pitch
 
 pdngen
+
+# first VDD rail above the core edge, from the bottom row and the cells' pins
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_box [$block getCoreArea]
+set bottom_row [lindex [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]] 0]
+set tap [[ord::get_db] findMaster $tap_master]
+set vdd_pin [[$tap findMTerm VDD] getBBox]
+set vdd_at_top [expr {([$vdd_pin yMin] + [$vdd_pin yMax]) / 2 > [$tap getHeight] / 2}]
+if {[$bottom_row getOrient] in {MX R180}} {
+  set vdd_at_top [expr {!$vdd_at_top}]
+}
+set first_vdd_rail [expr {[$core_box yMin] / double($dbu) + ($vdd_at_top ? 1 : 2) * $row_height}]
+
+# M6 straps on rails of their own net
+# Drawn here rather than by the grid builder, which wants an M6 via on every
+# rail once M6 joins the rail grid and stops on the rails without a strap.
+# Each strap lies over an M1 to M7 stack wherever it crosses an M7 strap of
+# its net, and joins it there. The straps stop at the macro halos, where the
+# macro stacks bring both nets up through M6.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set die [$block getDieArea]
+set half_width [expr {round($strap_width_m6 * $dbu / 2.0)}]
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_spans [list \
+      [expr {[$box xMin] - round($macro_halo_x * $dbu)}] [expr {[$box xMax] + round($macro_halo_x * $dbu)}] \
+      [expr {[$box yMin] - round($macro_halo_y * $dbu)}] [expr {[$box yMax] + round($macro_halo_y * $dbu)}]]
+  }
+}
+set macro_spans [lsort -integer -index 0 $macro_spans]
+set strap_count 0
+foreach net_name {VDD VSS} first_y [list $first_vdd_rail [expr {$first_vdd_rail + $strap_pitch_m6 / 2.0}]] {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  for {set y $first_y} {$y * $dbu < [$core_box yMax]} {set y [expr {$y + $strap_pitch_m6}]} {
+    set low [expr {round($y * $dbu) - $half_width}]
+    set high [expr {round($y * $dbu) + $half_width}]
+    set x [$die xMin]
+    foreach span $macro_spans {
+      lassign $span left right bottom top
+      if {$bottom < $high && $top > $low} {
+        if {$left > $x} {
+          odb::dbSBox_create $swire $m6 $x $low $left $high STRIPE
+        }
+        set x [expr {max($x, $right)}]
+      }
+    }
+    odb::dbSBox_create $swire $m6 $x $low [$die xMax] $high STRIPE
+    incr strap_count
+  }
+}
+puts [format "M6 straps: %d, first VDD strap at %.3f um" $strap_count $first_vdd_rail]
 
 # every supply joined
 check_power_grid -net VDD

@@ -15,12 +15,13 @@ report_clock_latency -clock core_clk -corner ss
 report_corner_slack
 
 # repair on routed estimates
-# The same hold margin as after the tree keeps a few ps for the real wires.
-set hold_margin 10
+# Long nets are estimated slower than they extract at FF (a scan input net
+# read 31 ps here and 12 ps after routing), so hold gets 10 ps more.
+set route_hold_margin [expr {$hold_margin + 10}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/10_grt.congestion_after_repair.rpt

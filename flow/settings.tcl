@@ -53,14 +53,16 @@ set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5}
 
 # power grid
+# M6 straps lie on rails of their own net and spread current across the
+# rows. At 0.288 um a strap and its spacing stop short of the M7 stacks on
+# the neighbouring rails of the other net; the next width of the M6 width
+# table would block them. Half the M6 pitch must be an odd number of rows,
+# so that both nets land on their own rails.
 set rail_width 0.018
+set strap_width_m6 0.288
+set strap_pitch_m6 3.78
 set strap_width_m7 0.544
-set strap_pitch_m7 8.64
-# M6 straps run midway between two rails at the least width. The rail stacks
-# up to M7 pass on both sides of them, and any wider strap blocks those
-# stacks and leaves rails open.
-set strap_width_m6 0.032
-set strap_pitch_m6 2.16
+set strap_pitch_m7 5.76
 set via_cut_pitch 0.078
 
 # taps
@@ -85,6 +87,9 @@ set max_fanout 24
 set min_routing_layer M2
 set max_routing_layer M7
 set setup_margin 0
+# Hold is repaired to 20 ps after the tree, and with 10 ps more at global
+# route, so that it survives the change to extracted wires at FF.
+set hold_margin 20
 
 # steps used by several stages
 proc scan_twin {master_name} {

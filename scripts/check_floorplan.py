@@ -195,6 +195,7 @@ def main():
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
     row_height = float(settings["row_height"])
+    site_width = float(settings["site_width"])
 
     cell_lefs = sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
     macro_lefs = [os.path.join(arguments.platform, "lef", settings[key] + ".lef")
@@ -220,8 +221,11 @@ def main():
     aspect = core_width / core_height
     report.result("aspect", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
                   f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.2f}:1")
+    # Fill cells are left out, as in the sign-off's utilization.
     area = 0.0
     for part in design["components"].values():
+        if part["master"].startswith("FILLER"):
+            continue
         width, height = masters[part["master"]]["size"]
         area += width * height
     utilization = area / (core_width * core_height)
@@ -281,7 +285,9 @@ def main():
     for name, macro in sorted(macros.items()):
         for side in ("W", "E"):
             gap, rows = side_gap(name, side)
-            flush = gap <= 0.06
+            # Macros set apart by less than two sites count as abutting: the gap
+            # that keeps their M4 pins apart holds no row a cell could use.
+            flush = gap < 2 * site_width
             report.result("rows beside macros", flush or rows >= ROWS_BESIDE_MACRO - 1e-3,
                           f"{name} {side}: {'flush' if flush else f'{rows:.2f} um of rows'}")
         side = macro["pin_side"]

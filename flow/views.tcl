@@ -1,0 +1,40 @@
+# Timing view of the routed tile for one corner, in a session of its own
+source [file join [file dirname [info script]] settings.tcl]
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+file mkdir $views
+
+# one corner's libraries
+# With several corners loaded, the fast view would take the slow clock-to-output
+# and hide hold misses at the chip level.
+set corner_tag [dict get {ss _SS_ tt _TT_ ff _FF_} $corner]
+foreach lib $liberty_files {
+  regsub {_SS_} $lib $corner_tag corner_lib
+  read_liberty $corner_lib
+}
+read_db $results/final.odb
+
+# constraints without the port drivers
+# The model must not carry the port's driving cell in every arc, since the chip
+# times its own drivers into the tile's pins.
+set source [open $sdc_file]
+set view_sdc $views/mfe_tile.$corner.sdc
+set target [open $view_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+set ::clock_tree_built 1
+read_sdc $view_sdc
+source $rc_file
+
+# parasitics and the model
+extract_parasitics
+write_spef $views/mfe_tile.$corner.spef
+read_spef $views/mfe_tile.$corner.spef
+write_timing_model -library_name mfe_tile_$corner $views/mfe_tile.$corner.lib
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
