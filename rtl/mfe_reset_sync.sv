@@ -8,6 +8,7 @@ module mfe_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic test_mode_n;
 
   // These two flops keep their asynchronous clear, so they stay off the scan
   // chains; test_mode hands the reset pin straight to the logic instead.
@@ -21,6 +22,21 @@ module mfe_reset_sync (
     end
   end
 
-  assign reset_n = test_mode ? async_reset_n : second_stage;
+  // test mode bypass
+  // The select is built from kit cells so that synthesis cannot fold it into
+  // the logic behind it. Folded, it left the reset pin on paths that holding
+  // test_mode low no longer cuts, and the reset crossing was lost.
+  INVx1_ASAP7_75t_L u_test_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (async_reset_n),
+    .B1 (test_mode_n),
+    .B2 (second_stage),
+    .Y  (reset_n)
+  );
 
 endmodule
