@@ -47,6 +47,10 @@ set table_rows [expr {int(ceil($table_height / $row_height - 1e-6))}]
 set table_span [expr {$table_rows * $row_height}]
 set core_height [expr {$table_span + round(($core_height - $table_span) / $macro_grid) * $macro_grid}]
 set core_width [expr {ceil($core_area / $core_height / $macro_grid) * $macro_grid}]
+# The outline is frozen with the RTL, so later netlists keep the chip's slot.
+if {[info exists frozen_core_size]} {
+  lassign $frozen_core_size core_width core_height
+}
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f%% at start)" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,4 +1,4 @@
-# Placement picture from the DEF
+# Layout picture from a DEF
 source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $tech_lef
@@ -16,4 +16,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.1 $::env(LAYOUT_PICTURE)
+set resolution 0.1
+if {[info exists ::env(LAYOUT_PICTURE_RESOLUTION)]} {
+  set resolution $::env(LAYOUT_PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(LAYOUT_PICTURE)

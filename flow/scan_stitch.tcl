@@ -72,7 +72,7 @@ proc port_net {name} {
 }
 
 proc stitch {chain flops} {
-  global synchronizer_first_stage
+  global synchronizer_first_stage scan_out_gate_master
   set block [ord::get_db_block]
 
   # A synchronizer's first stage may go anywhere but last.
@@ -94,11 +94,21 @@ proc stitch {chain flops} {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # scan output from the last flop, its tie cell removed
+  # scan output from the last flop, gated by scan_en
+  # In functional mode scan_out stays low, as the RTL ties it, rather than
+  # showing a flop that no reset reaches. The tie cell is removed.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  set output_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  $bterm connect $output_net
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate_master] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm Y] connect $output_net
+  set last_box [[lindex $flops end] getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set others {}
     foreach iterm [$old getITerms] {

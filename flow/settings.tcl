@@ -34,6 +34,8 @@ set row_height 0.27
 set site_width 0.054
 set start_utilization 0.48
 set aspect_ratio 1.4
+# Core frozen at RTL freeze: the size that the measured area at 48% and 1.4:1 gave
+set frozen_core_size {207.36 147.96}
 set core_margin 2.16
 # Macro corners and the core height step on 2.16 um, eight rows and 45 M4 tracks,
 # so that every macro's M4 pins land on tracks.
@@ -72,6 +74,7 @@ set tap_distance 20
 # scan
 set scan_flop_pattern {DFFHQNx*}
 set scan_flop_prefix SDFH
+set scan_out_gate_master AND2x2_ASAP7_75t_L
 set scan_flop_suffix _ASAP7_75t_L
 set synchronizer_first_stage {*first_stage*}
 set core_chains 16

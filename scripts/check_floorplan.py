@@ -410,6 +410,8 @@ def main():
                 net = pin_net.get((part, "SI"))
             elif part is not None and part not in scan_flops and single_input(part):
                 net = pin_net.get((part, single_input(part)))
+            elif part is not None and part.startswith("scan_out_gate_"):
+                net = pin_net.get((part, "A"))
             else:
                 members = None
                 break

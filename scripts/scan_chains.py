@@ -45,6 +45,9 @@ def read_netlist(path):
             pins = {pin: net_name(net) for pin, net in PIN.findall(text)}
             if SCAN_FLOP.match(cell):
                 flops[instance] = pins
+            elif instance.startswith("scan_out_gate_"):
+                # the AND gate that holds scan_out low unless scan_en is high
+                passes[instance] = (pins.get("A"), pins.get("Y"), False)
             elif BUFFER.match(cell):
                 passes[instance] = (pins.get("A"), pins.get("Y"), False)
             elif INVERTER.match(cell):
