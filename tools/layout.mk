@@ -18,7 +18,7 @@ LAYOUT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_RESULTS=$(LAYOUT_
 # Warnings that mean a constraint matched nothing, and errors, fail a stage.
 LAYOUT_LOG_FAULTS := \[WARNING STA-[0-9]+\] .*not found|\[WARNING STA-0471\]|\[ERROR |^Error:
 
-.PHONY: floorplan place cts route final gds layout-checks layout-checks-fail power-sources layout-ci layout-times picture layout-check layout-check-fails FORCE
+.PHONY: floorplan place cts route final gds layout-checks layout-checks-fail power-sources layout-ci layout-times picture readme-picture layout-check layout-check-fails FORCE
 
 floorplan: $(LAYOUT_DIR)/3_taps.odb
 place: $(LAYOUT_DIR)/8_repair.odb layout-times
@@ -72,6 +72,14 @@ $(LAYOUT_DIR)/mfe_tile_placement.png: $(LAYOUT_DIR)/8_repair.odb flow/picture.tc
 		openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 	test -s $@
+
+# The small routed picture of the README, drawn from the final DEF
+readme-picture: $(LAYOUT_DIR)/12_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(LAYOUT_DIR)/final.def \
+		LAYOUT_PICTURE=doc/mfe_tile_layout.png LAYOUT_PICTURE_RESOLUTION=0.3 \
+		openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/logs/readme_picture.log; exit 1; }
+	test -s doc/mfe_tile_layout.png
 
 layout-check:
 	python3 scripts/check_floorplan.py --def $(LAYOUT_CHECK_DEF) --settings flow/settings.tcl \
