@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is one run of the flow, at SS with the specification's uncertainty and
+5% derates unless the stage says otherwise. Slack is in ps and area is the
+standard-cell area from the stage's own report. A record of each run that
+decided something is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01-d3
+     - DESC_DEPTH 3
+     - synthesis
+     - -173.9
+     - -47,224
+     - n/a
+     - n/a
+     - n/a
+     - 8,197
+     - r01
+   * - r01-d4
+     - DESC_DEPTH 4
+     - synthesis
+     - -44.0
+     - -2,784
+     - n/a
+     - n/a
+     - n/a
+     - 8,510
+     - r01
+   * - r01-d8
+     - DESC_DEPTH 8
+     - synthesis
+     - -52.6
+     - -4,067
+     - n/a
+     - n/a
+     - n/a
+     - 9,579
+     - r01
+   * - r02-d4
+     - DESC_DEPTH 4
+     - repair after placement
+     - +13.8
+     - 0
+     - -4.9 (ideal clocks)
+     - n/a
+     - n/a
+     - 15,100 (49.9%)
+     - r02
+   * - r02-d3
+     - DESC_DEPTH 3
+     - repair after placement
+     - +34.8
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 14,901 (50%)
+     - r02
+   * - r03
+     - DESC_DEPTH 3
+     - detailed route, GDS
+     - +0.7 (global route)
+     - 0
+     - +3.5 at FF
+     - 0
+     - 1,503
+     - 15,583 (53%)
+     - r03
+   * - r05
+     - credit reservation
+     - repair after placement
+     - +40.0
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 15,222 (50%)
+     - r05
