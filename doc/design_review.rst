@@ -141,4 +141,10 @@ was found by the Murphi allocator model and adds to the fix of R6.
        of inputs, so the one-cycle credit loop is not lengthened.
      - Murphi allocator model, bounded wait of the oldest cell (``make
        model``), and its broken variant without the reservation (``make
-       model-broken``). ``+test=multicast``: credit-starved oldest cell.
+       model-broken``). A directed replay of case 4 through the egress at 64
+       credit timings failed 31 of them on the allocator without the
+       reservation and passes all 64 with it (run r05).
+       ``+test=multicast``: credit-starved oldest cell. This test is weak.
+       It has not been seen to fail on the RTL without the reservation,
+       where the cell left after 34 cycles, inside the 48-cycle bound. The
+       check of R12 rests on the model and the replay.

@@ -48,7 +48,8 @@ Name                Dir  Width  Clock   Description
                                         out of the reset path
 ``scan_in``         in   17     shift   chain inputs, 15:0 on ``core_clk``, 16 on
                                         ``ring_clk``
-``scan_out``        out  17     shift   chain outputs (the chains invert)
+``scan_out``        out  17     shift   chain outputs (the chains invert), low
+                                        while ``scan_en`` is low
 ==================  ===  =====  ======  ============================================
 
 In functional use ``scan_en`` and ``test_mode`` are held low. The header format

@@ -360,8 +360,12 @@ FIFO, which has eight entries at every depth (finding R11 of the Design
 review), about 1,100 flops more than the plan at depth 4. The 98 clock gates
 and the registered request path add the rest. Each step of ``DESC_DEPTH``
 adds one 19-bit descriptor entry per link, about 330 flops and 2,000 to
-2,700 cells. Every count is well under the specification's ceiling of
-100,000 cells.
+2,700 cells.
+
+The credit reservation (section Allocator, credits and ordering) added about
+4,000 cells at depth 3. The RTL frozen at commit ca21059 synthesizes to
+61,071 standard cells (run r05) with 13,094 flops. Every count is well under
+the specification's ceiling of 100,000 cells.
 
 Credits and buffers
 -------------------
@@ -524,34 +528,46 @@ first uses the frame two core edges after the earliest edge that can see the
 request, so the bound leaves a full period of margin. The reset pins are
 asynchronous and bound in the same way.
 
-``core_clk`` enters within 10 um of the south-west corner. A buffered trunk on
-M7 and M6 with a non-default rule (double width and spacing) runs about 170 um
-to the core centre, and an H-tree feeds four quadrant taps, under which the
-leaf clusters grow. The farthest sinks are the north-east output registers,
-about 350 um of tree from the entry, and
-the table SRAMs in the north centre. The SRAM clock pins sit on the register
-tree, not on a tree of their own. Flops, clock gates and clock buffers are
-LVT, and SLVT is allowed on the few trunk buffers.
+``core_clk`` enters within 10 um of the south-west corner. A scripted trunk
+of two buffers runs from the pin to the core centre, and one H-tree level
+feeds four quadrant taps. The trunk and the H-tree are routed on M6 and M7 at
+double width and spacing. The tree builder then grows the leaf clusters under
+each tap, with the trunk and taps held. The farthest sinks are the north-east output registers, about
+350 um of tree from the entry, and the table SRAMs in the north centre.
 
-The insertion delay must stay within 350 ps and the skew within 80 ps. We aim
-at 320 ps after clock tree synthesis, which leaves 30 ps for routing. Our own
-script measures both at SS after the tree and again after routing. The input
-and output registers are kept close to their mean arrival because the port
-budgets count from it. ``ring_clk`` has a small tree of its own in the north.
+The SRAM clock pins sit on the register tree, not on a tree of their own. The
+builder would put the SRAMs on a macro tree clocked well ahead of the
+registers, so they are held apart while it runs. Each SRAM then gets an LVT
+buffer of its own beside its clock pins, fed from the net that feeds the
+nearest leaf buffer. Flops, clock gates and the other clock buffers are LVT,
+and SLVT is allowed on the two trunk buffers.
+
+The insertion delay must stay within 350 ps and the skew within 80 ps. The
+plan aimed at 320 ps after clock tree synthesis, which leaves 30 ps for
+routing. Our own script measures both at SS after the tree and again after
+routing. On the routed layout it gave an insertion delay of 330.7 ps and a
+skew of 30.8 ps (run r06). Both are within the specification's limits, but
+the insertion is above the plan's 320 ps, so only 19 ps of the margin is left.
+The input and output registers are
+kept close to their mean arrival because the port budgets count from it.
+``ring_clk`` has a small tree of its own in the north.
 
 Floorplan
 =========
 
 The outline comes from the measured cell area at 48% starting utilization,
-which the crossbar's wiring asks for, and an aspect ratio of 1.4:1. The
-floorplan stage of the depth-3 placement measured 9,131.8 um2 of standard
-cells (flops at their scan size) and 5,056.1 um2 of macros (four 16.72 x
-42.0 um table macros and eight 8.36 x 33.6 um buffer macros). At 48% that asks
-for 29,560 um2. The height is rounded so that the table row spans whole rows
-plus whole steps of the 2.16 um macro grid, and the width is rounded up to the
-grid. The core is therefore 203.04 x 145.80 um (29,603 um2, 47.9% at the
-start, 1.39:1). A margin of 2.16 um on each side makes the die 207.36 x
-150.12 um. The outline is fixed at RTL freeze.
+which the crossbar's wiring asks for, and an aspect ratio of 1.4:1. Flops
+are counted at their scan size, and the macros take 5,056.1 um2 (four 16.72 x
+42.0 um table macros and eight 8.36 x 33.6 um buffer macros). The height is
+rounded so that the table row spans whole rows plus whole steps of the
+2.16 um macro grid, and the width is rounded up to the grid. At depth 4 this
+gave a core of 207.36 x 147.96 um (run r02-d4).
+
+The outline is frozen with the RTL at that size, so later netlists keep the
+chip's slot. The core is 207.36 x 147.96 um (30,681 um2, 1.40:1), set in the
+flow settings as ``frozen_core_size``, and the frozen netlist starts at about
+50% (run r05). A margin of 2.16 um on each side makes the die 211.68 x
+152.28 um.
 
 The plan's estimate, made before the RTL from 50,000 cells and about
 7,000 um2 of logic, was a core of 188 x 134 um. The measured logic is about
@@ -574,11 +590,12 @@ east strip, 25 um  crossbar output selects and link transmit 0 to 15 in pin
 
 Both macros have their pins on the west side in R0. The buffer macros are
 mirrored so that their pins face east into their channels. Each column takes
-8.36 um of macro and an 18.36 um channel (14 um of rows and the two halos),
-and the four columns run from 30.0 to 118.6 um east of the core's west edge.
-The south row sits 12.96 um and the north row 60.48 um above the core's south
-edge, which leaves about 13, 14 and 10 um of rows below, between and above
-the two rows. The table macros form two facing pairs whose pins share one
+8.36 um of macro and an 18.36 um channel (14 um of rows and the two halos).
+The first column starts 30.0 um east of the core's west edge, and each column
+is moved east by whole sites until its M4 pins sit on the M5 tracks as the
+first column's do. The south row sits 12.96 um and the north row 60.48 um
+above the core's south edge, which leaves about 13, 14 and 12 um of rows
+below, between and above the two rows. The table macros form two facing pairs whose pins share one
 channel of 18.36 um, where the lookup register and the address drivers of the
 two banks sit. The row is 103.66 um wide, centred, and 42.12 um tall
 (156 rows) against the north edge. Macro corners lie on a 2.16 um grid, which
@@ -602,10 +619,11 @@ south  M5      38     ``core_clk`` and ``core_rst_n`` within 10 um of the
                       corners
 =====  ======  =====  =======================================================
 
-A side edge of 145.80 um holds about 3,000 M4 tracks, so the 560 pins of a
-side use one track in five, and each link has about 9.1 um of edge for its
-35 pins. The pins stay off M6 and M7, because the straps on those layers reach
-the die edge and pins placed among them were shorted or shut in.
+The link pins share the core's height of 147.96 um, about 3,080 M4 tracks, so
+the 560 pins of a side use about one track in five, and each link has about
+9.2 um of edge for its 35 pins. The plan also allowed M6 and M7 for pins. We
+dropped them because the straps on those layers reach the die edge and shut
+in the pins placed among them.
 
 Power grid
 ----------
@@ -617,20 +635,21 @@ M7 (vertical).
 Layer  Width     Pitch                        Placement
 =====  ========  ===========================  ==================================
 M1     0.018 um  every row (0.27 um)          on the cell rails
-M6     0.032 um  VDD and VSS alternate every  midway between two rails
-                 1.08 um (2.16 um per net)
-M7     0.544 um  VDD and VSS alternate every  from 1.08 um inside the core
-                 4.32 um (8.64 um per net)
+M6     0.288 um  3.78 um per net, VDD and     centred on a rail of its own net,
+                 VSS 1.89 um apart            stopped at the macro halos
+M7     0.544 um  5.76 um per net, VDD and     from 1.08 um inside the core, to
+                 VSS 2.88 um apart            the die edge
 =====  ========  ===========================  ==================================
 
-The rails are tied to M7 by via stacks, and M6 to M7 at every crossing. The M6
-straps are kept at the least width because the rail stacks pass on both sides
-of them, and a wider strap blocks those stacks and leaves rails open. The
-macros' M4 supply pins are reached from the M7 straps by via stacks. By their
-widths the straps cover 12.6% of M7 and 3.0% of M6, about 14% of the M7
-tracks and 6% of the M6 tracks, against the specification's ceiling of 30%.
-These shares are estimates from the widths and pitches. The project's strap
-check measures them on the layout.
+The rails are tied to M7 by via stacks, and each M6 strap joins the stack of
+its net wherever it crosses an M7 strap of that net. The macros' M4 supply
+pins are reached from the M7 straps by via stacks. Half the M6 pitch is an odd
+number of rows, so both nets land on rails of their own. At 0.288 um an M6
+strap and its spacing stop short of the stacks on the neighbouring rails of
+the other net. The grid tool stops on every rail without an M6 strap once M6
+is part of the rail grid, so the M6 straps are drawn by a database script in
+the power grid stage. The straps take 24.2% of the M6 tracks and 23.9% of the
+M7 tracks (run r06), against the specification's ceiling of 30%.
 
 The chip feeds VDD and VSS at points on the M7 straps, an array at 40 um pitch
 for each net, offset by 20 um from the other net. The sign-off configuration
@@ -641,23 +660,45 @@ The static IR drop must stay within 3% of 0.63 V (18.9 mV) on each rail,
 counted from the feed points. That is the block's share. The drop in the
 chip's grid up to those points is the chip's part, and the two add. For the
 analysis each 128 x 64 macro counts 2.0 mW and each 256 x 64 macro 1.5 mW,
-and the logic takes the activity of the workload run.
+and the logic takes the activity of the workload run. The sign-off adds this
+macro power on top of the macros' Liberty power rather than in its place.
+
+The grid does not meet the limit. Sign-off's IR check on the routed layout
+gave 13.4% on VDD and 18.1% on VSS (run r06), both worst at buffer macros.
+There are three reasons. The macros draw 83 mW of the 123 mW. No M6 strap
+crosses a macro column, so each macro hangs on one or two M7 straps. The
+logic alone, about 42 mW, already drops more than 3% when its feed points are
+40 um apart on these straps. With the macro power removed the same grid gives
+5.2% and 6.7% in OpenROAD's own IR analysis, and M7 at 32% of its tracks, over
+the ceiling, still gives 10.8% and 20.9%. We conclude that the limit cannot be
+met with the feed-point array and the strap ceiling as specified, and the IR
+drop is an open item. Denser feed points, or feed pads that span several
+straps, are needed from the chip.
 
 Test
 ====
 
 The tile has full scan with SDFHx1 flops. This cell has only a QN output, so
 each flop inverts and a chain's data alternates in polarity along it. There
-are 16 balanced core chains (``scan_in[15:0]`` to ``scan_out[15:0]``, 787 or
-788 flops each in the depth-3 placement) and one ring chain (``scan_in[16]``
-to ``scan_out[16]``, 213 flops), so no chain crosses a clock domain. The chains are stitched by
-location after placement, and the RTL only carries the ports.
+are 16 balanced core chains (``scan_in[15:0]`` to ``scan_out[15:0]``, 804 or
+805 flops each) and one ring chain (``scan_in[16]`` to ``scan_out[16]``, 213
+flops), so no chain crosses a clock domain (run r07). The chains are stitched
+by location after placement, and the RTL only carries the ports.
+
+The RTL ties ``scan_out`` low. The stitch stage drives each ``scan_out``
+through an AND gate with ``scan_en``, so the port is low in functional mode
+as in the RTL. Without the gate, chains that end on flops without a reset
+left ``scan_out`` unknown after reset (run r07).
 
 The four flops of the two reset synchronizers keep their asynchronous clear,
 because ASAP7 has no scan flop with one, and they stay off the chains. In test
 ``test_mode`` takes them out of the path and hands the reset pin straight to
-the logic. The ``mfe_sync`` flops have no reset and sit on the chain of their
-receiving domain.
+the logic. This select is an inverter and an AO22 kit cell instantiated in
+``mfe_reset_sync``. When synthesis was left to build it, it folded the select
+into the gates behind it and kept a consensus term, so the reset pin still
+reached the logic with ``test_mode`` held low and the reset crossing check
+failed (run r07). The ``mfe_sync`` flops have no reset and sit on the chain of
+their receiving domain.
 
 Clock gates are ICG cells behind ``mfe_clock_gate``, with the test enable on
 ``scan_en`` so that gated registers shift. They gate the receive and
@@ -737,10 +778,10 @@ allocator pipeline cycle by cycle, with its pending headers, pass-over rule,
 credit reservation and credit counters, at two inputs, two outputs and a queue of two. Both run by
 ``make model``, outside CI.
 
-The figures in this document come from the first synthesis and the depth-3
-placement, whose records are kept in ``runs/``. The results of the testbench
-runs, the models and sign-off go to the same run table and records, and this
-document quotes none of them.
+Each figure in this document names the run that made it. The runs and their
+records are kept in the run table. The results of the testbench runs and of
+sign-off are kept there too, and this document quotes only those that decided
+the design.
 
 Changes from the plan
 =====================
@@ -774,15 +815,46 @@ the RTL.
   review).
 * ``tx_credit`` is registered at the pin and counted a cycle later, so that
   the 410 ps input delay stays out of the one-cycle credit loop.
-* The link pins are on M4 and the north and south pins on M5. The plan also
-  allowed M6 and M7, but the straps on those layers reach the die edge.
+* The link pins are on M4 (west and east) and the north and south pins on
+  M5. The plan's M6 and M7 pin layers were dropped because the straps on
+  those layers shut the pins in.
+* The outline is frozen with the RTL at a core of 207.36 x 147.96 um, larger
+  than the plan's 188 x 134 um (section Floorplan).
 
 Protocol model findings
 =======================
 
-The two Murphi models, what each leaves out and what they found are described
-in the model folder's README. Both run by ``make model``, outside CI. The
-decisions that they check, and that the design takes, are these:
+Two Murphi models check the link credits, the ring handshake and the
+allocator. They run by ``make model``, outside CI, and the model folder's
+README gives what each leaves out. Four counterexamples came out of them.
+
+* Case 1. A ring reset during a slow request (a table write waiting for its
+  bank) let the node raise a new request before the core finished, and the
+  old result answered it. The model's core compares the held frame with its
+  own copy when it finishes. The RTL reaches the same end by withdrawal. A
+  request whose synchronized copy falls before the core finishes gets no
+  acknowledge.
+* Case 2. A short core reset in the acknowledge phase let the core run the
+  old request again and raise an acknowledge into the next request. The model
+  adds a guard time, so the node raises a new request only after its
+  synchronized acknowledge has been low for two ring cycles. In the RTL the
+  register block's hold-off of 32 core cycles after its reset plays this part.
+* Case 3. A ring reset with the acknowledge high needs the ring reset held for
+  at least two ring cycles. The ring's reset synchronizer provides that width
+  for a pulse of any length on ``ring_rst_n``, so none is asked of the chip.
+* Case 4. An input's oldest cell could wait without bound for an output whose
+  credits come back one at a time. The credit reservation (section Allocator,
+  credits and ordering) fixes it, and finding R12 of the Design review
+  records it.
+
+With these decisions both models pass, and each broken variant (no frame
+compare, no reservation) fails as it should (``make model-broken``). The
+models check the frame compare and the guard time as written there, not the
+RTL's withdrawal and hold-off, which only the testbench's reset runs check.
+The drain property of the allocator is proved only at two slots and a queue
+of one.
+
+The other decisions that the models rely on are these:
 
 * All requests are idempotent. A read has no side effect, a masked write gives
   the same result twice, and a counter clear twice leaves zero. A request that
@@ -793,20 +865,10 @@ decisions that they check, and that the design takes, are these:
   and its core-in-reset flag is clear.
 * The ring node keeps one request outstanding and discards a second request
   for this tile without a response.
-* A ring reset drops the pending request without a response. The core
-  finishes what it has seen, and it raises no acknowledge for a request that
-  was withdrawn before it finished, so an old acknowledge cannot complete a
-  new request.
-* After a core reset the register block takes no request for 32 core cycles,
-  so a repeated request cannot rewrite a response that the ring node is still
-  reading.
 * A credit is returned once for each slot freed, through the pending-credit
   counter, and each copy spends one output credit at its grant.
 * An input requests an output only for its oldest descriptor that still needs
   it, and passes over the oldest once while its outputs are only busy.
-* An output without credit is reserved for one input whose oldest descriptor
-  needs it and then grants only that input, so the oldest cell of an input
-  cannot be starved by credits that come back one at a time.
 
 References
 ==========
