@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow, at SS with the specification's uncertainty and
+The RTL was frozen at commit ca21059 (run r07). Each row is one run of the flow, at SS with the specification's uncertainty and
 5% derates unless the stage says otherwise. Slack is in ps and area is the
 standard-cell area from the stage's own report. A record of each run that
 decided something is beside this file.
@@ -89,3 +89,33 @@ decided something is beside this file.
      - n/a
      - 15,222 (50%)
      - r05
+   * - r06
+     - credit reservation
+     - GDS, sign-off (part)
+     - +1.3 (sign-off)
+     - 0
+     - +7.9 at FF (sign-off)
+     - 0
+     - 0
+     - 17,415 (57%)
+     - r06
+   * - r07
+     - frozen (ca21059)
+     - GDS
+     - +71.3 (flow)
+     - 0
+     - +6.0 at FF (flow)
+     - 0
+     - 0
+     - 17,225 (56%)
+     - r07
+   * - r08
+     - frozen (ca21059)
+     - whole sign-off
+     - +83.9 (sign-off)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 111 (V1.S.3, M5.W.3)
+     - 17,225 (56%)
+     - r08

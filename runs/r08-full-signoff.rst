@@ -1,0 +1,68 @@
+Whole sign-off on the frozen RTL
+================================
+
+The first whole sign-off, ``signoff run signoff/mfe_tile.toml -j 8``, ran on
+the routed layout of commit d2bdb2c (frozen RTL of ca21059, run r07) in both
+modes at SS, TT and FF. Its lines, in the order they finished:
+
+::
+
+   PASS  lock         2 of 2      PASS  bench        11 of 11
+   PASS  size         2 of 2      PASS  parasitics    3 of 3
+   PASS  structure    6 of 6      PASS  electrical   13 of 13
+   PASS  design      14 of 14     PASS  slack        48 of 48
+   PASS  placement    4 of 4      PASS  corners      11 of 11
+   PASS  grid         7 of 7      PASS  equiv         6 of 6
+   PASS  crossings    8 of 8      PASS  rtl           7 of 7
+   PASS  lvs          7 of 7      PASS  routing       6 of 6
+   PASS  coverage     3 of 3      PASS  macros       11 of 11
+   PASS  gatesim     14 of 14     PASS  power         4 of 4
+   PASS  mutants      2 of 2
+   FAIL  ir           0 of 2 items passed, 1806 s
+           fail drop/VDD: 13.439 % (at most 3), 94.1 mV at g_buffer[3].u_buffer.u_macro (116.716, 79.584)
+           fail drop/VSS: 18.163 % (at most 3), 127 mV at g_buffer[6].u_buffer.u_macro (89.932, 31.68)
+   FAIL  drc          3 of 5 items passed, 1869 s
+           fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width'
+           fail rule/V1.S.3: 109 of 'Min. corner-to-corner spacing between two V1 instances ... : 30nm'
+
+Worst slack from the sign-off's own reports (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +83.9
+     - +246.9
+     - +319.5
+     - +22.6
+     - +13.7
+     - +6.0
+   * - shift
+     - +724.8
+     - +784.8
+     - +817.4
+     - +22.6
+     - +13.7
+     - +6.0
+
+Coverage is 100% of lines and 266 of 269 branches; the mutant draws caught 27
+of 30 over all modules (one of them by a hang) and 18 of 20 in control logic.
+
+The IR drop is the grid limit of record r06 and stands as a pending row. The
+DRC markers are new at this run. The V1.S.3 markers are pairs of V1 cuts
+0.045 um apart on one rail, in about twenty columns (x 199.32, 190.68, 161.39,
+135.47 and so on), and the two M5.W.3 markers sit at (112.77, 48.16). Neither
+class is traced to the grid's via stacks or the router yet, and both stand as
+pending rows.
+
+The clocks, sdc, constrained and exceptions checks of the whole run were still
+in their path audit (one single-threaded session a mode) when this record was written. The
+early run on the placed DEF of the same commit passed sdc (21 of 21),
+constrained (19 of 19) and exceptions (3 of 3).
