@@ -56,11 +56,12 @@ Coverage is 100% of lines and 266 of 269 branches; the mutant draws caught 27
 of 30 over all modules (one of them by a hang) and 18 of 20 in control logic.
 
 The IR drop is the grid limit of record r06 and stands as a pending row. The
-DRC markers are new at this run. The V1.S.3 markers are pairs of V1 cuts
-0.045 um apart on one rail, in about twenty columns (x 199.32, 190.68, 161.39,
-135.47 and so on), and the two M5.W.3 markers sit at (112.77, 48.16). Neither
-class is traced to the grid's via stacks or the router yet, and both stand as
-pending rows.
+DRC markers are new at this run. The V1.S.3 markers lie in about twenty
+columns (x 199.32, 190.68, 161.39, 135.47 and so on). Those we looked at sit on
+the last cut of the seven-cut V1 array of a grid via stack, for example the
+M1-M7 stack at (199.08, 29.70), whose end cut ends at x 199.323, against a V1
+beside it. The two M5.W.3 markers sit at (112.77, 48.16) and are not traced.
+Both classes stand as pending rows.
 
 The clocks, sdc, constrained and exceptions checks of the whole run were still
 in their path audit (one single-threaded session a mode) when this record was written. The
