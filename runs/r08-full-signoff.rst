@@ -63,7 +63,25 @@ M1-M7 stack at (199.08, 29.70), whose end cut ends at x 199.323, against a V1
 beside it. The two M5.W.3 markers sit at (112.77, 48.16) and are not traced.
 Both classes stand as pending rows.
 
-The clocks, sdc, constrained and exceptions checks of the whole run were still
-in their path audit (one single-threaded session a mode) when this record was written. The
-early run on the placed DEF of the same commit passed sdc (21 of 21),
-constrained (19 of 19) and exceptions (3 of 3).
+The path audit of the timing checks ended after 64 minutes of the run:
+
+::
+
+   PASS  constrained  19 of 19 items passed, 3863 s
+   FAIL  exceptions   1 of 3 items passed, 3863 s
+           fail reasons: 2 of 22 exceptions have no reason ...: set_max_delay at constraints/mfe_tile.func.sdc:117, set_false_path at ...:118
+           fail paths: 2 of 22 exceptions match no path in any mode: set_max_delay at constraints/mfe_tile.func.sdc:113, set_false_path at ...:114
+   PASS  clocks       16 of 16 items passed, 3864 s
+   PASS  sdc          21 of 21 items passed, 3866 s
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for mfe_tile: run once with --record, and commit it
+   SIGNOFF FAIL mfe_tile (not signed off): 25 passed; failed: ir, drc, exceptions, record
+
+The two exceptions that matched no path are the bound from ``core_rst_n`` to the
+ring node's synchronizer, which the kept reset bypass cell made empty; they were
+dropped at commit 9e6ded7 while this run was in progress, and the reason check
+then read the shifted line numbers of the edited file. On the committed SDC the
+early run (``--early`` on the placed DEF) passes exceptions with 0 of 20 lacking
+a reason or a path. The whole run has not been repeated, and ``runs/signoff.csv``
+is not written yet because that needs a whole run with ``--record``.
