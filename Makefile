@@ -38,7 +38,7 @@ scan-ci:
 
 signoff-ci:
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_gpl.def
