@@ -8,7 +8,7 @@ CHECKS_SEED ?= 1
 CHECKS_POPPY = timeout $(CHECKS_TIMEOUT_S) poppy sim --timescale 1ns/1ps --seed $(CHECKS_SEED) \
 	--threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 
-.PHONY: scan-sim scan-sim-fails reset-x reset-x-fails
+.PHONY: scan-sim scan-sim-fails reset-x reset-x-fails reset-tree reset-tree-fails
 
 # Scan shift on the stitched netlist. The routed netlist is taken when the
 # layout has one, else the netlist after repair.
@@ -113,4 +113,35 @@ reset-x-fails:
 	  echo "reset-x-fails PASS: the missing reset was caught"; \
 	else \
 	  echo "reset-x-fails FAIL: the missing reset was not caught as expected, see $(RESET_X_BROKEN_DIR)/run.log"; exit 1; \
+	fi
+
+# Flops that a reset pin clears drive only the next flop of their own synchronizer
+RESET_TREE_NETLIST ?= build/synth/mfe_tile.v
+RESET_TREE_DIR := $(CHECKS_DIR)/reset_tree
+
+# netlist, top, reset ports, log: leaves laypnr's exit status in the log's .status
+define reset_tree_run
+	mkdir -p $(RESET_TREE_DIR)
+	test -f $(1) || { echo "no netlist $(1)"; exit 1; }
+	$(LAYOUT_ENV) RESET_TREE_NETLIST=$(1) RESET_TREE_TOP=$(2) RESET_TREE_PORTS="$(3)" \
+	  laypnr -threads $(CHECKS_THREADS) -exit tools/check_reset_tree.tcl > $(4) 2>&1; echo "$$?" > $(4).status
+	grep -E '^RESET TREE|endpoints$$|reaches' $(4) | head -n 20
+endef
+
+reset-tree:
+	$(call reset_tree_run,$(RESET_TREE_NETLIST),mfe_tile,core_rst_n ring_rst_n,$(RESET_TREE_DIR)/check.log)
+	@if [ "$$(cat $(RESET_TREE_DIR)/check.log.status)" = 0 ] && grep -q '^RESET TREE PASS' $(RESET_TREE_DIR)/check.log; then \
+	  echo "reset-tree PASS on $(RESET_TREE_NETLIST)"; \
+	else \
+	  echo "reset-tree FAIL on $(RESET_TREE_NETLIST), see $(RESET_TREE_DIR)/check.log"; exit 1; \
+	fi
+
+# A cleared flop that drives a logic flop through a gate must fail.
+reset-tree-fails:
+	$(call reset_tree_run,tests/cases/reset_tree_bad.v,reset_tree_bad,rst_n,$(RESET_TREE_DIR)/bad.log)
+	@if [ "$$(cat $(RESET_TREE_DIR)/bad.log.status)" = 1 ] && grep -q 'u_sync.second_stage reaches u_logic.state/D' $(RESET_TREE_DIR)/bad.log \
+	   && grep -q '^RESET TREE FAIL' $(RESET_TREE_DIR)/bad.log; then \
+	  echo "reset-tree-fails PASS: the gated reset was caught"; \
+	else \
+	  echo "reset-tree-fails FAIL: the gated reset was not caught as expected, see $(RESET_TREE_DIR)/bad.log"; exit 1; \
 	fi

@@ -73,10 +73,10 @@ sim: $(TB_POPPY_DIR)/files.f
 	done; \
 	exit $$failed
 
-# Both ends of the legal descriptor depth, in own builds
+# Descriptor depths at and next to both ends of the legal range, in own builds
 bench-depths:
 	@failed=0; \
-	for depth in 3 8; do \
+	for depth in 3 4 7 8; do \
 	  echo "DESC_DEPTH $$depth"; \
 	  $(MAKE) --no-print-directory -f tools/sim.mk bench TB_BUILD=$(TB_BUILD) \
 	    TB_DESC_DEPTH=$$depth || failed=1; \
