@@ -31,6 +31,7 @@ selftest:
 	! python3 scripts/check_vt.py tests/cases/slvt_heavy.v
 	$(MAKE) --no-print-directory layout-check-fails
 	$(MAKE) --no-print-directory reset-x-fails
+	$(MAKE) --no-print-directory reset-tree-fails
 
 # Scan shift on the placed, stitched netlist that CI builds
 scan-ci:
@@ -43,7 +44,7 @@ signoff-ci:
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_gpl.def
 
-ci: selftest signoff-ci synth layout-ci scan-ci equiv signoff-early reset-x
+ci: selftest signoff-ci synth reset-tree layout-ci scan-ci equiv signoff-early reset-x
 
 # The targets that the sign-off command does not measure, on the final layout
 own-checks: layout-checks scan-sim
@@ -51,6 +52,7 @@ own-checks: layout-checks scan-sim
 	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_DIR=build/checks/reset_x_final
+	$(MAKE) --no-print-directory reset-tree RESET_TREE_NETLIST=$(LAYOUT_DIR)/final.v
 
 # From a clean checkout to GDS and views, then the sign-off and the own checks
 signoff: tech synth gds views

@@ -106,8 +106,8 @@ set_false_path -hold -from [get_cells {u_ring_node.ring_request_frame*}] -to [ge
 # ring node's synchronizers. The bound starts at those two flops, as in the
 # shift mode. With test_mode held low the reset pin reaches the ring node only
 # through the synchronizer's flops.
-set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_regs.core_ack$* u_core_reset_sync.second_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
-set_false_path -hold -from [get_cells {u_regs.core_ack$* u_core_reset_sync.second_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_regs.core_ack$* u_core_reset_sync.fourth_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
+set_false_path -hold -from [get_cells {u_regs.core_ack$* u_core_reset_sync.fourth_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
 # The response is held from before core_ack rises until after the request falls,
 # and the ring node loads it only once the synchronized acknowledge is high.
 set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_regs.core_response_*}] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]

@@ -90,8 +90,8 @@ set_false_path -hold -from [get_cells {u_ring_node.ring_request_frame*}] -to [ge
 # ring node's synchronizers. The bound starts at those two flops, not at the
 # clock: test_mode hands core_rst_n to the same first stage, and that port path
 # keeps its own input delay.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells {u_regs.core_ack$* u_core_reset_sync.second_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
-set_false_path -hold -from [get_cells {u_regs.core_ack$* u_core_reset_sync.second_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells {u_regs.core_ack$* u_core_reset_sync.fourth_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
+set_false_path -hold -from [get_cells {u_regs.core_ack$* u_core_reset_sync.fourth_stage*}] -to [get_cells {u_ring_node.u_ack_sync.first_stage* u_ring_node.u_core_reset_sync.first_stage*}]
 # The response is held from before core_ack rises until after the request falls.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells {u_regs.core_response_*}] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]
 set_false_path -hold -from [get_cells {u_regs.core_response_*}] -to [get_cells {u_ring_node.response_status* u_ring_node.response_data*}]

@@ -170,17 +170,20 @@ behaviour. These are the points that the chip must arrange:
   eight credits for its input link, and each downstream egress device starts
   with room for eight cells, so both ends of every link start with full
   credits.
-* The tile takes its first beat on ``rx_*`` and ``tx_credit`` at the third
+* The tile takes its first beat on ``rx_*`` and ``tx_credit`` at the fifth
   rising ``core_clk`` edge after ``core_rst_n`` rises, and nothing before.
-  ``rx_credit`` and ``tx_valid`` stay low during the reset.
-* The ring node takes its first frame at the third rising ``ring_clk`` edge
+  ``rx_credit`` and ``tx_valid`` are low from the third rising edge after
+  ``core_rst_n`` falls until the reset ends.
+* The ring node takes its first frame at the fifth rising ``ring_clk`` edge
   after ``ring_rst_n`` rises. The ring controller is reset with the ring.
 * During a core reset the ring answers requests for this tile with the status
   ``CORE_RESET``. A request taken at the fourth rising ``ring_clk`` edge after
   ``core_rst_n`` rises, or later, is executed.
-* No minimum pulse width is asked of either reset. The synchronizer clears
-  asynchronously and holds its domain in reset until the second clock edge
-  after the pin rises.
+* No minimum pulse width is asked of either reset, but the clock must run
+  while the reset is asserted. The synchronizer clears asynchronously, and
+  two plain flops behind it bring both edges into the domain on a clock edge.
+  The domain enters reset at the second clock edge after the pin falls and
+  leaves it at the fourth edge after the pin rises.
 
 Scan
 ====

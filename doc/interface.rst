@@ -274,14 +274,16 @@ transfer while the logic behind it is in reset.
 Core reset
 ----------
 
-From the first rising ``core_clk`` edge after ``core_rst_n`` falls, ``tx_valid``
-and ``rx_credit`` are low, and they stay low until the reset ends. An output in
+From the third rising ``core_clk`` edge after ``core_rst_n`` falls, ``tx_valid``
+and ``rx_credit`` are low, and they stay low until the reset ends. The two
+edges before it carry the assertion through the synchronizer's plain flops
+(Manganese-FE cell-switch tile, section Register ring and resets). An output in
 the middle of a cell stops, and the link partners are reset with the core. All
 core state is cleared except the group table. ``REACH`` returns to ``1 << d``,
 the counters to zero, all output credit counts to eight, and all slots are
 free, so each sender again holds eight credits.
 
-The tile takes a beat on ``rx_valid``, ``rx_sop`` and ``rx_data`` at the third
+The tile takes a beat on ``rx_valid``, ``rx_sop`` and ``rx_data`` at the fifth
 rising edge of ``core_clk`` after ``core_rst_n`` rises, and at each edge
 after. ``tx_credit`` is taken from the same edge. Nothing is taken before it.
 
@@ -299,7 +301,7 @@ executed, which is harmless because all requests are idempotent.
 Ring reset
 ----------
 
-From the first rising ``ring_clk`` edge after ``ring_rst_n`` falls,
+From the third rising ``ring_clk`` edge after ``ring_rst_n`` falls,
 ``ring_out_valid`` is low. Frames on the ring during the reset are lost, and
 the ring controller is reset with the ring. The node drops its pending request
 without a response. The core finishes a request that it has already seen and
@@ -310,7 +312,7 @@ is low, so an acknowledge of a request from before the reset never completes
 a new one. Cells are not affected, and registers change only by that request.
 No minimum width is asked of ``ring_rst_n``.
 
-The node takes a ring frame at the third rising edge of ``ring_clk`` after
+The node takes a ring frame at the fifth rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises, and at each edge after.
 
 Requests that meet

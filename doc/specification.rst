@@ -473,11 +473,26 @@ signalling over a toggle because each side can then be reset alone. Each side
 resets only its own flops, and the held data has no reset, so it is stable
 whenever its control signal can be seen high.
 
-Each clock domain has its own two-flop reset synchronizer, asserted
-asynchronously and released on the second edge. All other flops use the
-synchronized reset synchronously, because ASAP7 has no scan flop with an
-asynchronous reset. The enable of each clock gate is ORed with the synchronized
-reset, so that gated registers see edges during reset.
+Each clock domain has its own reset synchronizer. Its first two flops are
+cleared by the pin and release on the second edge after it rises. Two plain
+flops follow them, and only their output resets the logic, which uses it
+synchronously because ASAP7 has no scan flop with an asynchronous reset. The
+enable of each clock gate is ORed with that output, so that gated registers
+see edges during reset.
+
+The plain flops are there because the cleared flops fall at any point in the
+cycle. Without them, the falling reset would reach some flops of a table
+write just before a clock edge and others just after it, and the macro could
+write the merged word at a partly cleared address with its enable still set.
+The group table survives a core reset, so the wrong group would keep a wrong
+bitmap. Static timing cannot time that edge, because it has no relation to
+the clock, and a simulation without delays resets every flop on one edge. With
+the plain flops the logic enters reset on a clock edge, two edges after the
+pin falls, and leaves it four edges after the pin rises. A reset pulse of any
+width still resets the domain, because the cleared flops stay low until the
+second edge after the pin rises. The check that no flop but the first plain
+flop is reached from the cleared flops is ``make reset-tree`` (section
+Verification).
 
 A core reset alone clears all core state except the SRAMs. Cells in flight are
 lost, an output in mid-cell stops, and the output's link partner is reset with

@@ -1,4 +1,7 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge
+// Reset synchronizer. The reset pin clears the first two flops at once, and they release
+// on the second clock edge after it rises. Two plain flops then carry both edges into the
+// domain, so the logic sees reset_n fall two clock edges after the pin falls and rise
+// four edges after the pin rises, each time on a clock edge.
 module mfe_reset_sync (
   input  logic clk,
   input  logic async_reset_n,
@@ -8,6 +11,8 @@ module mfe_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic third_stage;
+  logic fourth_stage;
   logic test_mode_n;
 
   // These two flops keep their asynchronous clear, so they stay off the scan
@@ -20,6 +25,14 @@ module mfe_reset_sync (
       first_stage <= 1'b1;
       second_stage <= first_stage;
     end
+  end
+
+  // The cleared flops fall at any time in the cycle, and the reset tree would bring
+  // that edge to some flops before a clock edge and to others after it. A table
+  // write could then load a cleared address with its enable still set.
+  always_ff @(posedge clk) begin
+    third_stage <= second_stage;
+    fourth_stage <= third_stage;
   end
 
   // test mode bypass
@@ -35,7 +48,7 @@ module mfe_reset_sync (
     .A1 (test_mode),
     .A2 (async_reset_n),
     .B1 (test_mode_n),
-    .B2 (second_stage),
+    .B2 (fourth_stage),
     .Y  (reset_n)
   );
 
