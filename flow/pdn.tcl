@@ -36,6 +36,29 @@ if {[$bottom_row getOrient] in {MX R180}} {
 }
 set first_vdd_rail [expr {[$core_box yMin] / double($dbu) + ($vdd_at_top ? 1 : 2) * $row_height}]
 
+# M5 patches of the macro stacks
+# The deck forbids M5 shapes whose width across the layer is an even multiple
+# of the 24 nm minimum, below 481 nm. The grid builder draws such patches over
+# some macro pins, so each one gets a cover 24 nm wider.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set m5_patches 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} {
+        continue
+      }
+      set width [expr {[$box xMax] - [$box xMin]}]
+      if {$width < round(0.481 * $dbu) && $width % round(0.048 * $dbu) == 0} {
+        set grow [expr {round(0.012 * $dbu)}]
+        odb::dbSBox_create $swire $m5 [expr {[$box xMin] - $grow}] [$box yMin] [expr {[$box xMax] + $grow}] [$box yMax] STRIPE
+        incr m5_patches
+      }
+    }
+  }
+}
+puts "M5 patches widened: $m5_patches"
+
 # M6 straps on rails of their own net
 # Drawn here rather than by the grid builder, which wants an M6 via on every
 # rail once M6 joins the rail grid and stops on the rails without a strap.

@@ -66,6 +66,10 @@ set strap_pitch_m6 3.78
 set strap_width_m7 0.544
 set strap_pitch_m7 5.76
 set via_cut_pitch 0.078
+# The deck wants 30 nm between V1 corners where neither cut has an M2 end
+# cap, and the router knows only the 18 nm of the LEF. Each grid V1 array is
+# kept free of signal cuts for this much around it during detailed routing.
+set grid_v1_keepout 0.012
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L

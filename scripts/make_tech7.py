@@ -52,6 +52,20 @@ def top_level_blocks(lines):
         index = stop + 1
 
 
+def m2_end_cap(block):
+    """The grid's V1 arrays get M2 end caps of 10 nm instead of 2 nm.
+
+    The deck wants 30 nm between the corners of two V1 cuts that both lack a
+    5 nm M2 end cap, and 27 nm where one has it. Cells keep V1 cuts 27 to 29 nm
+    from the rail's cuts, so the last cut of a grid array needs the cap.
+    """
+    text = "".join(block)
+    capped, count = re.subn(r"(LAYER M2 ;\s*ENCLOSURE )0\.002 0\.0 ;", r"\g<1>0.010 0.0 ;", text)
+    if count != 1:
+        sys.exit(f"make_tech7: M2 enclosure of VIARULE M2_M1 not found in {TECH_LEF}")
+    return [capped]
+
+
 def write_lef(out):
     lines = TECH_LEF.read_text().splitlines(keepends=True)
     kept = []
@@ -64,6 +78,8 @@ def write_lef(out):
         if (kind == "LAYER" and name in DROPPED) or used & DROPPED:
             removed.append(f"{kind} {name}")
             continue
+        if kind == "VIARULE" and name == "M2_M1":
+            block = m2_end_cap(block)
         kept.extend(block)
 
     text = "".join(kept)
