@@ -11,19 +11,16 @@ foreach lib $liberty_files {
 read_verilog $::env(RESET_TREE_NETLIST)
 link_design $top
 
-# flops on the reset pins' nets
+# flops whose clear or set the reset pins reach, through buffers too
 set cleared {}
-foreach port $reset_ports {
-  foreach pin [get_pins -of_objects [get_nets $port]] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match {DFF*} [get_property $cell ref_name]]} {
-      lappend cleared [get_name $cell]
-    }
+foreach endpoint [get_fanout -from [get_ports $reset_ports] -endpoints_only -flat] {
+  if {[regexp {/(RESETN|SETN)$} [get_full_name $endpoint]]} {
+    lappend cleared [regsub {/[^/]*$} [get_full_name $endpoint] {}]
   }
 }
 set cleared [lsort -unique $cleared]
 if {[llength $cleared] == 0} {
-  puts "RESET TREE FAIL: no flop on the nets of $reset_ports"
+  puts "RESET TREE FAIL: no flop cleared or set from $reset_ports"
   exit 1
 }
 
