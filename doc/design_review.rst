@@ -7,7 +7,11 @@ and each fault found is listed here with its fix and the test or run assigned
 to it. Findings R1 to R10 come from that review of the plan. R11 was found
 when the RTL sized the pending-header FIFO. It changes the architecture, so it
 is listed here with its failing case, and its fix replaces that of R2. R12
-was found by the Murphi allocator model and adds to the fix of R6.
+was found by the Murphi allocator model and adds to the fix of R6. A second
+reading of the plan raised four more cases. Two of them are R11 and R12 again,
+and each now has a directed test at full rate. R13 is new and changed the
+reset synchronizers. R14 is a fault of the plan that the specification had
+already avoided, and it now has a test of its own.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +148,43 @@ was found by the Murphi allocator model and adds to the fix of R6.
        model-broken``). A directed replay of case 4 through the egress at 64
        credit timings failed 31 of them on the allocator without the
        reservation and passes all 64 with it (run r05).
-       ``+test=multicast``: credit-starved oldest cell. This test is weak.
-       It has not been seen to fail on the RTL without the reservation,
-       where the cell left after 34 cycles, inside the 48-cycle bound. The
-       check of R12 rests on the model and the replay.
+       ``+test=multicast``: output 0 gets one credit back every 32 cycles
+       while input 5's oldest cell needs it and its younger cells stream to
+       free outputs, and input 10 holds only cells for output 0. All 32
+       phases of the credit run in one sweep, and beat 0 must leave within
+       24 cycles of the second credit back. On the allocator without the
+       reservation every phase failed, with waits of 491 to 627 cycles. The
+       older starved-output cases of this run do not fail there.
+   * - R13
+     - high
+     - The reset synchronizer's flops are cleared by the pin at any point in
+       the cycle, and every other flop took their output as synchronous data.
+       A core reset that falls just before the edge that loads a table write
+       reaches some address flops in time and the write enable too late, so
+       the macro writes the merged word at a partly cleared address. The
+       group table survives a core reset, and the other group then sends its
+       cells to wrong outputs. Static timing cannot time that edge and a
+       simulation without delays resets every flop on one edge, so neither
+       shows it.
+     - Two plain flops follow the cleared pair in each synchronizer, and only
+       their output reaches the logic and the clock gate enables. The domain
+       enters reset two edges after the pin falls and leaves it four edges
+       after the pin rises. The port timing after each reset moves by two
+       edges in the Tile interface.
+     - ``make reset-tree``: no flop but the synchronizer's own next flop is
+       reached from a cleared flop, on the synthesized and the routed
+       netlists. It found 4,204 such endpoints on the netlist before the fix
+       and none after. ``+test=resets`` at the new edges.
+   * - R14
+     - high
+     - The plan counts an input's stream as idle once its last read has
+       issued. A stream granted at edge 6 reads at edges 7, 9 and on to 21,
+       so a cell for another free output could be granted at edge 21, 15
+       cycles later and on the other parity. Its beat 0 would reach the
+       stream register at edge 25 together with the old cell's beat 15, and
+       one output would send a wrong beat.
+     - The specification and the RTL count an input as idle 16 cycles after
+       its last grant, as for an output. Nothing changed.
+     - A monitor in every testbench run: two cells of one input never start
+       less than 16 cycles apart at the pins, multicast copies counted once,
+       with a directed case of a second cell due 15 cycles after the first.

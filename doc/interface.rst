@@ -291,9 +291,12 @@ The ring keeps running during a core reset. The register block's hold-off
 after its reset (section Ring-to-core crossing) delays a request but does not
 change the outcomes below. A request for this tile whose frame
 is taken from the fourth rising ``ring_clk`` edge after ``core_rst_n`` falls up
-to the first edge after it rises is answered ``CORE_RESET`` and not executed. A
+to the last edge before it rises is answered ``CORE_RESET`` and not executed. A
 request taken at the fourth rising ``ring_clk`` edge after ``core_rst_n`` rises,
-or later, is executed. In the edges between, either may happen. A request that
+or later, is executed. In the edges between, either may happen. For example,
+a request taken at the first ring edge after the rise is executed when the pin
+rose early enough in that ring cycle for the core to have left reset, about
+four core cycles, before the edge. A request that
 was already raised to the core when the reset came is executed once the reset
 ends and answered once. It may be executed twice if the reset came after it was
 executed, which is harmless because all requests are idempotent.
@@ -303,8 +306,10 @@ Ring reset
 
 From the third rising ``ring_clk`` edge after ``ring_rst_n`` falls,
 ``ring_out_valid`` is low. Frames on the ring during the reset are lost, and
-the ring controller is reset with the ring. The node drops its pending request
-without a response. The core finishes a request that it has already seen and
+the ring controller is reset with the ring. The node still runs at the first
+two edges after the pin falls, so a response or a passed frame can leave
+there. A request still pending at the third edge is dropped without a
+response. The core finishes a request that it has already seen and
 returns to idle. If it had not finished when the request fell, it raises no
 ``core_ack`` for it, and if it had already raised ``core_ack``, it lowers it.
 The ring node raises its next request only once its synchronized ``core_ack``

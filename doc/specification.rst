@@ -743,13 +743,22 @@ Run                      Figure              What it checks
 ``+test=back_to_back``                       two inputs to one output, and eight cells in
                                              a row on one input to free outputs.
                                              ``tx_sop`` is 16 cycles apart with no idle
-                                             beat, and ``rx_credit`` keeps pace.
+                                             beat, and ``rx_credit`` keeps pace. An
+                                             input's second cell, due at another free
+                                             output 15 cycles after its first, over 16
+                                             offsets, starts exactly 16 cycles after
+                                             it.
 ``+test=multicast``                          random groups in both epochs with fanout 1
                                              to 16. An output starved of credits while
                                              eight cells wait on one input loses nothing,
                                              keeps order and gives eight credits back. A
                                              cell's last copy against two busy inputs is
-                                             served within three cell times.
+                                             served within three cell times. An oldest
+                                             cell waits at an output whose credits come
+                                             back one every 32 cycles while its input
+                                             streams younger cells, at all 32 phases,
+                                             and leaves within 24 cycles of the second
+                                             credit back.
 ``+test=ring``                               register reads and masked writes, table
                                              updates under full-rate multicast on one
                                              bank (response within the bound of the Tile
@@ -776,9 +785,14 @@ is the largest number of cycles from beat 0 at an ``rx_`` pin to beat 0 at a
 ``tx_`` pin over all pairs, and the specification's limit is 12. The testbench
 prints both as ``FIGURE`` lines.
 
-The sign-off bench builds the default ``DESC_DEPTH`` of 3. The workload,
-multicast and ring runs are also made at ``DESC_DEPTH`` 8 by building the
-testbench with the parameter set, outside the sign-off bench.
+In every run a monitor checks that two cells of one input never start less
+than 16 cycles apart at the pins, copies of one cell counting once, and the
+reset runs check the first transfer at the exact edge of the Tile interface
+with a transfer offered one edge early.
+
+The sign-off bench builds the default ``DESC_DEPTH`` of 3. All runs are also
+made at ``DESC_DEPTH`` 4, 7 and 8 by building the testbench with the parameter
+set (``make bench-depths``), outside the sign-off bench.
 
 The project's own scripts add a scan shift simulation through every chain, a
 four-state reset simulation in the simulator in which no control output is
