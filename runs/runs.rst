@@ -1,10 +1,13 @@
 Runs
 ====
 
-The RTL was frozen at commit ca21059 (run r07). Each row is one run of the flow, at SS with the specification's uncertainty and
+The RTL was frozen at commit ca21059 (run r07) and changed once after, at
+commit 7153414 (run r09). Each row is one run of the flow, at SS with the specification's uncertainty and
 5% derates unless the stage says otherwise. Slack is in ps and area is the
 standard-cell area from the stage's own report. A record of each run that
-decided something is beside this file.
+decided something is beside this file. ``signoff.csv`` is generated: the
+sign-off command writes it with ``--record`` (run r09), and its record check
+holds later runs within 2% of it.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +122,13 @@ decided something is beside this file.
      - 111 (V1.S.3, M5.W.3)
      - 17,225 (56%)
      - r08
+   * - r09
+     - reset flops (7153414)
+     - whole sign-off
+     - +70.8 (sign-off)
+     - 0
+     - +10.2 at FF (sign-off)
+     - 0
+     - 0
+     - 17,360 (57%)
+     - r09
