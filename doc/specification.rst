@@ -758,13 +758,19 @@ Run                      Figure              What it checks
                                              back one every 32 cycles while its input
                                              streams younger cells, at all 32 phases,
                                              and leaves within 24 cycles of the second
-                                             credit back.
+                                             credit back. After a gap the reservation
+                                             of outputs 9 and 15 passes round-robin
+                                             after its last holder.
 ``+test=ring``                               register reads and masked writes, table
                                              updates under full-rate multicast on one
                                              bank (response within the bound of the Tile
                                              interface, no header lost, also at
                                              ``DESC_DEPTH`` 8), two writes in a row
-                                             to one table word (both land)
+                                             to one table word (both land), reads
+                                             back to back with the core clock slowed
+                                             below the ring clock, so that the node
+                                             must wait for the last acknowledge to
+                                             fall
 ``+test=resets``                             each reset alone in mid-traffic and at each
                                              handshake phase (each request answered at
                                              most once, nothing written without a
@@ -796,7 +802,9 @@ set (``make bench-depths``), outside the sign-off bench.
 
 The project's own scripts add a scan shift simulation through every chain, a
 four-state reset simulation in the simulator in which no control output is
-unknown after reset, flat timing across the units, the insertion and skew
+unknown after reset, a check that the flops cleared by a reset pin reach only
+their own synchronizer's next flop (``make reset-tree``, on the synthesized
+and the routed netlists), flat timing across the units, the insertion and skew
 measurement, and a check of the placed design against the floorplan and scan
 targets of this document.
 
