@@ -85,12 +85,20 @@ layout-check:
 	python3 scripts/check_floorplan.py --def $(LAYOUT_CHECK_DEF) --settings flow/settings.tcl \
 		--lef build/tech/tech7.lef --platform $(FLOW_HOME)/platforms/asap7
 
-# The check must reject the small broken layout in tests/cases.
-layout-check-fails:
+# The check must reject the small broken layout in tests/cases for its
+# faults, a cell in a macro halo and a pin on the wrong edge, and not for a
+# missing input.
+layout-check-fails: $(TECH_FILES)
+	@mkdir -p build/selftest
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
-		--lef build/tech/tech7.lef --platform $(FLOW_HOME)/platforms/asap7; then \
+		--lef build/tech/tech7.lef --platform $(FLOW_HOME)/platforms/asap7 > build/selftest/floorplan_bad.log; then \
 		echo "check_floorplan passed a broken layout"; exit 1; \
-	else echo "check_floorplan rejected the broken layout, as it must"; fi
+	elif grep -q '^FAIL keep-out: 1 cells inside a macro halo' build/selftest/floorplan_bad.log \
+		&& grep -q '^FAIL pin sides: rx_valid\[0\] on E edge' build/selftest/floorplan_bad.log \
+		&& ! grep -q '^FAIL inputs' build/selftest/floorplan_bad.log; then \
+		echo "check_floorplan rejected the broken layout for its faults, as it must"; \
+	else echo "check_floorplan rejected the broken layout, but not for its faults"; \
+		cat build/selftest/floorplan_bad.log; exit 1; fi
 
 # GDS from the final DEF and the kit's cell layouts; the SRAMs have no layout
 # and stay empty cells.
