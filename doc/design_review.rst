@@ -173,7 +173,7 @@ already avoided, and it now has a test of its own.
        edges in the Tile interface.
      - ``make reset-tree``: no flop but the synchronizer's own next flop is
        reached from a cleared flop, on the synthesized and the routed
-       netlists. It found 4,204 such endpoints on the netlist before the fix
+       netlists. It found 4,209 such endpoints on the netlist before the fix
        and none after. ``+test=resets`` at the new edges.
    * - R14
      - high
