@@ -5,38 +5,7 @@ set_propagated_clock [all_clocks]
 set_thread_count 8
 
 # V1 keep-outs around the grid's via arrays
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set v1 [[[ord::get_db] getTech] findLayer V1]
-set keepout [expr {round($grid_v1_keepout * $dbu)}]
-set keepouts {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
-        continue
-      }
-      set cuts {}
-      foreach via_box [[$box getBlockVia] getBoxes] {
-        if {[$via_box getTechLayer] eq $v1} {
-          lappend cuts [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]
-        }
-      }
-      if {$cuts eq {}} {
-        continue
-      }
-      lassign [$box getViaXY] x y
-      set left [tcl::mathfunc::min {*}[lmap {a b c d} $cuts {set a}]]
-      set bottom [tcl::mathfunc::min {*}[lmap {a b c d} $cuts {set b}]]
-      set right [tcl::mathfunc::max {*}[lmap {a b c d} $cuts {set c}]]
-      set top [tcl::mathfunc::max {*}[lmap {a b c d} $cuts {set d}]]
-      lappend keepouts [odb::dbObstruction_create $block $v1 \
-        [expr {$x + $left - $keepout}] [expr {$y + $bottom - $keepout}] \
-        [expr {$x + $right + $keepout}] [expr {$y + $top + $keepout}]]
-    }
-  }
-}
-puts "V1 keep-outs: [llength $keepouts]"
+set keepouts [add_grid_v1_keepouts]
 
 # detailed route on the global guides
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer

@@ -98,6 +98,12 @@ set setup_margin 0
 # route, so that it survives the change to extracted wires at FF.
 set hold_margin 20
 
+# ECO on the routed layout
+# Extracted hold at FF equalled sign-off's (records r07 and r08), so the 5 ps
+# margins only cover the nets that the ECO reroutes.
+set eco_setup_margin 5
+set eco_hold_margin 5
+
 # steps used by several stages
 proc scan_twin {master_name} {
   global scan_flop_prefix scan_flop_suffix
@@ -117,6 +123,44 @@ proc macros_of {master_name} {
     lappend ordered [lindex $entry 1]
   }
   return $ordered
+}
+
+# Each V1 array of the grid, widened by the keep-out, becomes a V1 obstruction
+# for the detailed router. The caller destroys them after routing.
+proc add_grid_v1_keepouts {} {
+  global grid_v1_keepout
+  set block [ord::get_db_block]
+  set v1 [[[ord::get_db] getTech] findLayer V1]
+  set keepout [expr {round($grid_v1_keepout * [$block getDefUnits])}]
+  set keepouts {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+          continue
+        }
+        set cuts {}
+        foreach via_box [[$box getBlockVia] getBoxes] {
+          if {[$via_box getTechLayer] eq $v1} {
+            lappend cuts [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]
+          }
+        }
+        if {$cuts eq {}} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+        set left [tcl::mathfunc::min {*}[lmap {a b c d} $cuts {set a}]]
+        set bottom [tcl::mathfunc::min {*}[lmap {a b c d} $cuts {set b}]]
+        set right [tcl::mathfunc::max {*}[lmap {a b c d} $cuts {set c}]]
+        set top [tcl::mathfunc::max {*}[lmap {a b c d} $cuts {set d}]]
+        lappend keepouts [odb::dbObstruction_create $block $v1 \
+          [expr {$x + $left - $keepout}] [expr {$y + $bottom - $keepout}] \
+          [expr {$x + $right + $keepout}] [expr {$y + $top + $keepout}]]
+      }
+    }
+  }
+  puts "V1 keep-outs: [llength $keepouts]"
+  return $keepouts
 }
 
 proc open_stage {name {constraints 1}} {
