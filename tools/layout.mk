@@ -18,13 +18,14 @@ LAYOUT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_RESULTS=$(LAYOUT_
 # Warnings that mean a constraint matched nothing, and errors, fail a stage.
 LAYOUT_LOG_FAULTS := \[WARNING STA-[0-9]+\] .*not found|\[WARNING STA-0471\]|\[ERROR |^Error:
 
-.PHONY: floorplan place cts route final gds layout-checks layout-checks-fail power-sources layout-ci layout-times picture readme-picture layout-check layout-check-fails FORCE
+.PHONY: floorplan place cts route eco final gds layout-checks layout-checks-fail power-sources layout-ci layout-times picture readme-picture layout-check layout-check-fails FORCE
 
 floorplan: $(LAYOUT_DIR)/3_taps.odb
 place: $(LAYOUT_DIR)/8_repair.odb layout-times
 cts: $(LAYOUT_DIR)/9_cts.odb layout-times
 route: $(LAYOUT_DIR)/11_drt.odb layout-times
-final: $(LAYOUT_DIR)/12_final.odb layout-times
+eco: $(LAYOUT_DIR)/12_eco.odb layout-times
+final: $(LAYOUT_DIR)/13_final.odb layout-times
 layout-ci: $(LAYOUT_DIR)/7_dpl.odb layout-times
 	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/7_dpl.def
 
@@ -57,9 +58,10 @@ $(eval $(call layout_stage,7_dpl,place_detail,$(LAYOUT_DIR)/6_stitch.odb))
 $(eval $(call layout_stage,8_repair,repair,$(LAYOUT_DIR)/7_dpl.odb))
 $(eval $(call layout_stage,9_cts,cts,$(LAYOUT_DIR)/8_repair.odb))
 $(eval $(call layout_stage,10_grt,route_global,$(LAYOUT_DIR)/9_cts.odb))
-# The detailed router alone runs on eight threads.
+# The stages that run the detailed router take eight threads.
 $(eval $(call layout_stage,11_drt,route_detail,$(LAYOUT_DIR)/10_grt.odb,8))
-$(eval $(call layout_stage,12_final,finish,$(LAYOUT_DIR)/11_drt.odb))
+$(eval $(call layout_stage,12_eco,eco,$(LAYOUT_DIR)/11_drt.odb,8))
+$(eval $(call layout_stage,13_final,finish,$(LAYOUT_DIR)/12_eco.odb))
 
 layout-times:
 	@cat $(LAYOUT_DIR)/[1-9]_*.time $(LAYOUT_DIR)/1[0-9]_*.time 2>/dev/null | tee $(LAYOUT_DIR)/stage_times.txt
@@ -74,7 +76,7 @@ $(LAYOUT_DIR)/mfe_tile_placement.png: $(LAYOUT_DIR)/8_repair.odb flow/picture.tc
 	test -s $@
 
 # The small routed picture of the README, drawn from the final DEF
-readme-picture: $(LAYOUT_DIR)/12_final.odb flow/picture.tcl
+readme-picture: $(LAYOUT_DIR)/13_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(LAYOUT_DIR)/final.def \
 		LAYOUT_PICTURE=doc/mfe_tile_layout.png LAYOUT_PICTURE_RESOLUTION=0.3 \
 		openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1 \
@@ -114,7 +116,7 @@ LAYOUT_SS_LIBS = $(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nld
 
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/12_final.odb scripts/make_gds.py build/tech/layers7.map
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/13_final.odb scripts/make_gds.py build/tech/layers7.map
 	python3 scripts/make_gds.py --def $(LAYOUT_DIR)/final.def --lef $(LAYOUT_LEFS) --map build/tech/layers7.map \
 		--gds $(LAYOUT_CELL_GDS) --empty '^fake' --top mfe_tile --out $@.part > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; rm -f $@.part; exit 1; }
