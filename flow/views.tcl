@@ -2,7 +2,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
-file mkdir $views
 
 # one corner's libraries
 # With several corners loaded, the fast view would take the slow clock-to-output
@@ -14,21 +13,11 @@ foreach lib $liberty_files {
 }
 read_db $results/final.odb
 
-# constraints without the port drivers
-# The model must not carry the port's driving cell in every arc, since the chip
-# times its own drivers into the tile's pins.
-set source [open $sdc_file]
-set view_sdc $views/mfe_tile.$corner.sdc
-set target [open $view_sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell *" [string trim $line]]} {
-    puts $target $line
-  }
-}
-close $source
-close $target
+# The hand-off constraints leave out the port drivers. The model would count a
+# port's driving cell, the clock port's too, into every arc of that port, and
+# the chip times its own drivers into the tile's pins.
 set ::clock_tree_built 1
-read_sdc $view_sdc
+read_sdc $views/mfe_tile.func.sdc
 source $rc_file
 
 # parasitics and the model
@@ -38,3 +27,6 @@ read_spef $views/mfe_tile.$corner.spef
 write_timing_model -library_name mfe_tile_$corner $views/mfe_tile.$corner.lib
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ports with the least hold slack
+report_checks -path_delay min -from [all_inputs] -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
