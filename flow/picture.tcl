@@ -16,8 +16,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-set resolution 0.1
-if {[info exists ::env(LAYOUT_PICTURE_RESOLUTION)]} {
-  set resolution $::env(LAYOUT_PICTURE_RESOLUTION)
-}
-save_image -resolution $resolution $::env(LAYOUT_PICTURE)
+
+save_image -resolution 0.1 $::env(LAYOUT_PICTURE)
