@@ -75,12 +75,12 @@ $(LAYOUT_DIR)/mfe_tile_placement.png: $(LAYOUT_DIR)/8_repair.odb flow/picture.tc
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 	test -s $@
 
-# The small routed picture of the README, drawn from the final DEF
-readme-picture: $(LAYOUT_DIR)/13_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(LAYOUT_DIR)/final.def \
-		LAYOUT_PICTURE=doc/mfe_tile_layout.png LAYOUT_PICTURE_RESOLUTION=0.3 \
-		openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1 \
+# The README picture, drawn from the final DEF without signal wiring
+readme-picture: $(LAYOUT_DIR)/13_final.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(LAYOUT_DIR)/final.def --lef $(LAYOUT_LEFS) \
+		--out doc/mfe_tile_layout.png > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/readme_picture.log; exit 1; }
+	tail -n 12 $(LAYOUT_DIR)/logs/readme_picture.log
 	test -s doc/mfe_tile_layout.png
 
 layout-check:
@@ -151,3 +151,18 @@ layout-checks-fail: $(LAYOUT_DIR)/final.gds
 	else echo "check_straps rejected the crowded grid, as it must"; fi
 
 FORCE:
+
+# Hold buffers by endpoint class, and each endpoint's hold and setup slack
+# with placement, global-route and extracted parasitics
+HOLD_STUDY_DIR ?= build/hold_study
+
+.PHONY: hold-study
+
+hold-study: $(LAYOUT_DIR)/final.spef
+	@mkdir -p $(HOLD_STUDY_DIR)
+	python3 scripts/hold_classes.py $(LAYOUT_DIR)/final.v --list $(HOLD_STUDY_DIR)/chains.tsv
+	@for view in grt placement placement_routed extracted unrepaired ideal compare; do \
+		$(LAYOUT_ENV) HOLD_STUDY=$(HOLD_STUDY_DIR) HOLD_VIEW=$$view laypnr -threads $(LAYOUT_THREADS) \
+		-exit scripts/hold_correlation.tcl > $(HOLD_STUDY_DIR)/$$view.log 2>&1 \
+		|| { tail -n 20 $(HOLD_STUDY_DIR)/$$view.log; exit 1; }; done
+	cat $(HOLD_STUDY_DIR)/correlation.txt
