@@ -21,7 +21,7 @@ set route_hold_margin [expr {$hold_margin + 10}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/10_grt.congestion_after_repair.rpt

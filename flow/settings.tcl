@@ -88,6 +88,9 @@ set ring_chain 16
 # Flops and clock gates stay in LVT when repair sizes them.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* SDFL* ICGx*DC* *_ASAP7_75t_R
   SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+# The pattern above also bars the hold delay cells, which hold repair alone
+# may use: one HB4xp67 gives the delay of several small buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set placement_density 0.62
 set clock_insertion_estimate 300
 set max_fanout 24
@@ -159,6 +162,13 @@ proc report_corner_slack {} {
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
+}
+
+proc repair_hold {margin} {
+  global dont_use_cells hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $dont_use_cells
 }
 
 proc save_stage {name} {
