@@ -7,26 +7,80 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 strap positions
+# The straps keep their pitch, VSS first, except over the buffer macro
+# columns. There each column gets a pair of VDD and VSS straps at a quarter
+# and at three quarters of the macro width, because the buffer macros draw
+# about half the current of each rail.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_box [$block getCoreArea]
+set core_left [expr {[$core_box xMin] / double($dbu)}]
+set core_right [expr {[$core_box xMax] / double($dbu)}]
+set columns {}
+foreach inst [macros_of $buffer_master] {
+  set box [$inst getBBox]
+  set column [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  if {$column ni $columns} {
+    lappend columns $column
+  }
+}
+set m7_straps {}
+set half_strap [expr {$strap_width_m7 / 2.0}]
+foreach column $columns {
+  lassign $column left right
+  set width [expr {$right - $left}]
+  foreach share {0.25 0.75} {
+    set centre [expr {$left + $share * $width}]
+    lappend m7_straps [list VDD [expr {$centre - $m7_pair_spacing / 2.0}]]
+    lappend m7_straps [list VSS [expr {$centre + $m7_pair_spacing / 2.0}]]
+  }
+}
+set column_straps [llength $m7_straps]
+for {set x [expr {$core_left + $m7_first_offset}]} {$x + $half_strap < $core_right} {set x [expr {$x + $strap_pitch_m7 / 2.0}]} {
+  set net [expr {round(($x - $core_left - $m7_first_offset) / ($strap_pitch_m7 / 2.0)) % 2 ? "VDD" : "VSS"}]
+  set clear 1
+  foreach strap [lrange $m7_straps 0 [expr {$column_straps - 1}]] {
+    if {abs($x - [lindex $strap 1]) < $strap_width_m7 + $m7_strap_gap} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend m7_straps [list $net $x]
+  }
+}
+puts "M7 straps: [llength $m7_straps], $column_straps of them over the buffer macro columns"
+
 # rails and M7 straps
 # V6 cuts at the default pitch break the deck's cut spacing, so every stack
 # through V6 takes the wider cut pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 \
-  -spacing [expr {$strap_pitch_m7 / 2.0 - $strap_width_m7}] -offset 1.08 -extend_to_boundary
+foreach strap $m7_straps {
+  lassign $strap net x
+  add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -number_of_straps 1 \
+    -offset [expr {$x - $core_left}] -nets $net -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $via_cut_pitch
 
-# macro supply pins on M4, reached from the M7 straps
-define_pdn_grid -name macros -macro -voltage_domains CORE \
+# macro supply pins on M4
+# M6 straps lie over the M4 supply pins of their own net and M5 straps tie
+# them together, so that each pin is fed along its length and not only
+# where an M7 strap crosses it.
+define_pdn_grid -name macros -macro -voltage_domains CORE -grid_over_boundary \
   -cells [list $buffer_master $table_master] -halo [list $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid macros -layer M6 -width $macro_strap_width_m6 -pitch $macro_pin_pitch \
+  -offset $macro_first_vss_pin -spacing [expr {$macro_pin_pitch / 2.0 - $macro_strap_width_m6}] -starts_with GROUND
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width_m5 -pitch $macro_strap_pitch_m5 \
+  -offset [expr {$macro_strap_pitch_m5 / 4.0}] -spacing [expr {$macro_strap_pitch_m5 / 2.0 - $macro_strap_width_m5}]
+add_pdn_connect -grid macros -layers {M4 M5} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $via_cut_pitch
 add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch $via_cut_pitch
 
 pdngen
 
 # first VDD rail above the core edge, from the bottom row and the cells' pins
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set core_box [$block getCoreArea]
 set bottom_row [lindex [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]] 0]
 set tap [[ord::get_db] findMaster $tap_master]
 set vdd_pin [[$tap findMTerm VDD] getBBox]

@@ -66,6 +66,18 @@ set strap_pitch_m6 3.78
 set strap_width_m7 0.544
 set strap_pitch_m7 5.76
 set via_cut_pitch 0.078
+# The first strap is VSS, 1.08 um into the core. Over the buffer macros the
+# straps come in pairs, 1.44 um between the centres of VDD and VSS, and a
+# regular strap nearer than its width and 0.2 um to a pair strap is dropped.
+set m7_first_offset 1.08
+set m7_pair_spacing 1.44
+set m7_strap_gap 0.2
+# Macro supply pins are M4 strips at 0.384 um, VSS first at the macro's edge.
+set macro_pin_pitch 0.768
+set macro_first_vss_pin 0.048
+set macro_strap_width_m6 0.16
+set macro_strap_width_m5 0.12
+set macro_strap_pitch_m5 2.09
 # The deck wants 30 nm between V1 corners where neither cut has an M2 end
 # cap, and the router knows only the 18 nm of the LEF. Each grid V1 array is
 # kept free of signal cuts for this much around it during detailed routing.
