@@ -9,20 +9,29 @@ set_wire_rc -clock -layer M5
 set clock_min_layer M6
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers, so they join the register tree afterwards.
+# SRAM clock gates off the tree
+# Each SRAM clock pin has a clock gate of its own. The tree builder would
+# put them at the leaves, and the SRAMs would then be clocked after the
+# registers that drive them, so the gates join the tree afterwards.
 set core_clock_net [get_nets -of_objects [get_ports core_clk]]
-set sram_clock_pins {}
+set sram_gates {}
 foreach pin [get_pins -of_objects $core_clock_net -filter "direction == input"] {
-  if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
-    lappend sram_clock_pins [get_full_name $pin]
+  set gate [get_cells -of_objects $pin]
+  set gated [get_nets -quiet -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  if {$gated eq ""} {
+    continue
+  }
+  foreach load [get_pins -of_objects $gated -filter "direction == input"] {
+    set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+    if {[[$load_inst getMaster] isBlock]} {
+      dict set sram_gates [get_full_name $gate] [list [get_full_name $pin] $load_inst [get_property $load lib_pin_name]]
+    }
   }
 }
-foreach pin $sram_clock_pins {
-  disconnect_pin [get_full_name $core_clock_net] $pin
+dict for {gate entry} $sram_gates {
+  disconnect_pin [get_full_name $core_clock_net] [lindex $entry 0]
 }
-puts "SRAM clock pins held apart: [llength $sram_clock_pins]"
+puts "SRAM clock gates held apart: [dict size $sram_gates]"
 
 # register and clock gate sinks
 set sinks {}
@@ -151,31 +160,24 @@ foreach tap_net $tap_nets {
 }
 puts "Ungated leaf nets: [llength $leaves]"
 
-# SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the net
-# that feeds the nearest leaf buffer, so that it is clocked with the leaf's
-# registers and loads no leaf with the long wire to the macro edge.
-set sram_buffer BUFx16f_ASAP7_75t_L
-set sram_macros {}
-foreach pin $sram_clock_pins {
-  dict lappend sram_macros [get_full_name [get_cells -of_objects [get_pins $pin]]] $pin
-}
-set sram_index 0
-dict for {macro pins} $sram_macros {
-  set inst [$block findInst $macro]
-  set box [[$inst findITerm [get_property [get_pins [lindex $pins 0]] lib_pin_name]] getBBox]
+# SRAM clock gates on the H-tree taps
+# Each gate is placed beside its SRAM clock pin, sized up to drive the pin,
+# and fed straight from the nearest H-tree tap. The SRAMs are then clocked
+# somewhat ahead of the registers that drive their inputs, since their
+# inputs need 50 ps of hold and their read data has setup slack to spare.
+dict for {gate entry} $sram_gates {
+  lassign $entry clock_pin macro_inst macro_pin
+  set box [[$macro_inst findITerm $macro_pin] getBBox]
   set pin_x [expr {[$box xCenter] / double($dbu)}]
   set pin_y [expr {[$box yCenter] / double($dbu)}]
-  set leaf [nearest_tap $leaves $pin_x $pin_y]
-  set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
-  set feed [get_full_name [get_nets -of_objects [get_pins -of_objects $leaf_driver -filter "direction == input"]]]
-  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
-  set net [clock_buffer clock_sram_$sram_index $sram_buffer [expr {$pin_x + $side * 2.0}] $pin_y $feed]
-  foreach pin $pins {
-    connect_pin $net $pin
-  }
-  puts "SRAM $macro clocked from $feed"
-  incr sram_index
+  set side [expr {[$macro_inst getOrient] eq "MY" ? 1.0 : -1.0}]
+  set gate_inst [$block findInst $gate]
+  replace_cell $gate $sram_gate_master
+  $gate_inst setLocation [expr {round(($pin_x + $side * 2.0) * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $gate_inst setPlacementStatus PLACED
+  set feed [nearest_tap $taps $pin_x $pin_y]
+  connect_pin $feed $clock_pin
+  puts "SRAM clock gate $gate clocked from $feed"
 }
 detailed_placement
 

@@ -113,6 +113,9 @@ set setup_margin 0
 # route, so that it survives the change to extracted wires at FF.
 set hold_margin 20
 
+# clock tree
+set sram_gate_master ICGx5_ASAP7_75t_L
+
 # ECO on the routed layout
 # Extracted hold at FF equalled sign-off's (records r07 and r08), so the 5 ps
 # margins only cover the nets that the ECO reroutes.

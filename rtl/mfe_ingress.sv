@@ -211,6 +211,7 @@ module mfe_ingress #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_table
     mfe_sram_1p_256x64 u_table (
       .clk          (clk),
+      .scan_en      (scan_en),
       .enable       (memory_enable[bank]),
       .write_enable (memory_write_enable[bank]),
       .address      (memory_address[8*bank +: 8]),

@@ -153,6 +153,7 @@ module mfe_tile #(
   for (genvar pair = 0; pair < 8; pair++) begin : g_buffer
     mfe_sram_1r1w_128x64 u_buffer (
       .clk           (core_clk),
+      .scan_en       (scan_en),
       .write_enable  (buf_write_enable[pair]),
       .write_address (buf_write_address[7*pair +: 7]),
       .write_data    (buf_write_data[64*pair +: 64]),
