@@ -214,7 +214,7 @@ detailed_placement
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -54,7 +54,7 @@ set cells_before [cell_states]
 set pins_before [net_pins]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # place the new and resized cells only
 # Every other placed cell is locked while the placer runs, so that only the

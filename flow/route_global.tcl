@@ -15,9 +15,6 @@ report_clock_latency -clock core_clk -corner ss
 report_corner_slack
 
 # repair on routed estimates
-# Long nets are estimated slower than they extract at FF (a scan input net
-# read 31 ps here and 12 ps after routing), so hold gets 10 ps more.
-set route_hold_margin [expr {$hold_margin + 10}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -109,18 +109,22 @@ set max_fanout 24
 set min_routing_layer M2
 set max_routing_layer M7
 set setup_margin 0
-# Hold is repaired to 20 ps after the tree, and with 10 ps more at global
-# route, so that it survives the change to extracted wires at FF.
-set hold_margin 20
+# Hold margins follow the measured error of each stage's wire estimate
+# against extraction at FF. After the tree only real misses are repaired,
+# since global route repairs again. At global route 8 ps leaves about 20
+# endpoints short after extraction, and the ECO stage repairs those.
+set cts_hold_margin 0
+set route_hold_margin 8
 
 # clock tree
 set sram_gate_master ICGx5_ASAP7_75t_L
 
 # ECO on the routed layout
-# Extracted hold at FF equalled sign-off's (records r07 and r08), so the 5 ps
-# margins only cover the nets that the ECO reroutes.
+# Extracted hold at FF equalled or fell below sign-off's (records r07 to
+# r09), so the margins only cover the nets that the ECO reroutes. A larger
+# hold margin made the repair pad a thousand endpoints that already met it.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 2
 
 # steps used by several stages
 proc scan_twin {master_name} {
