@@ -8,10 +8,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 strap positions
-# The straps keep their pitch, VSS first, except over the buffer macro
-# columns. There each column gets a pair of VDD and VSS straps at a quarter
-# and at three quarters of the macro width, because the buffer macros draw
-# about half the current of each rail.
+# VSS comes first and the nets alternate. Each buffer macro column gets a
+# pair of VDD and VSS straps at a quarter and at three quarters of the macro
+# width, because the buffer macros draw about half the current of each rail.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_box [$block getCoreArea]
@@ -37,8 +36,17 @@ foreach column $columns {
   }
 }
 set column_straps [llength $m7_straps]
-for {set x [expr {$core_left + $m7_first_offset}]} {$x + $half_strap < $core_right} {set x [expr {$x + $strap_pitch_m7 / 2.0}]} {
-  set net [expr {round(($x - $core_left - $m7_first_offset) / ($strap_pitch_m7 / 2.0)) % 2 ? "VDD" : "VSS"}]
+
+# The buffer macros and the logic in their channels draw most of the
+# current, so the straps between the first and last column, widened by
+# $dense_margin, are closer than elsewhere.
+set dense_left [expr {[lindex [lindex [lsort -real -index 0 $columns] 0] 0] - $dense_margin}]
+set dense_right [expr {[lindex [lindex [lsort -real -index 1 $columns] end] 1] + $dense_margin}]
+set net VSS
+for {set x [expr {$core_left + $m7_first_offset}]} {$x + $half_strap < $core_right} {set x [expr {$x + $step}]} {
+  set step [expr {($x >= $dense_left && $x <= $dense_right ? $m7_dense_pitch : $strap_pitch_m7) / 2.0}]
+  set this_net $net
+  set net [expr {$net eq "VSS" ? "VDD" : "VSS"}]
   set clear 1
   foreach strap [lrange $m7_straps 0 [expr {$column_straps - 1}]] {
     if {abs($x - [lindex $strap 1]) < $strap_width_m7 + $m7_strap_gap} {
@@ -46,7 +54,7 @@ for {set x [expr {$core_left + $m7_first_offset}]} {$x + $half_strap < $core_rig
     }
   }
   if {$clear} {
-    lappend m7_straps [list $net $x]
+    lappend m7_straps [list $this_net $x]
   }
 }
 puts "M7 straps: [llength $m7_straps], $column_straps of them over the buffer macro columns"
@@ -69,7 +77,7 @@ add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $via_cut_pitch
 # where an M7 strap crosses it.
 define_pdn_grid -name macros -macro -voltage_domains CORE -grid_over_boundary \
   -cells [list $buffer_master $table_master] -halo [list $macro_halo_x $macro_halo_y]
-add_pdn_stripe -grid macros -layer M6 -width $macro_strap_width_m6 -pitch $macro_pin_pitch \
+add_pdn_stripe -grid macros -layer M6 -width $macro_strap_width_m6 -pitch $macro_strap_pitch_m6 \
   -offset $macro_first_vss_pin -spacing [expr {$macro_pin_pitch / 2.0 - $macro_strap_width_m6}] -starts_with GROUND
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width_m5 -pitch $macro_strap_pitch_m5 \
   -offset [expr {$macro_strap_pitch_m5 / 4.0}] -spacing [expr {$macro_strap_pitch_m5 / 2.0 - $macro_strap_width_m5}]
@@ -118,7 +126,8 @@ puts "M5 patches widened: $m5_patches"
 # rail once M6 joins the rail grid and stops on the rails without a strap.
 # Each strap lies over an M1 to M7 stack wherever it crosses an M7 strap of
 # its net, and joins it there. The straps stop at the macro halos, where the
-# macro stacks bring both nets up through M6.
+# macro stacks bring both nets up through M6. They lie closer over the rows of
+# the buffer macros, as the M7 straps do over their columns.
 set m6 [[[ord::get_db] getTech] findLayer M6]
 set die [$block getDieArea]
 set half_width [expr {round($strap_width_m6 * $dbu / 2.0)}]
@@ -132,25 +141,40 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_spans [lsort -integer -index 0 $macro_spans]
+set buffer_spans {}
+foreach inst [macros_of $buffer_master] {
+  set box [$inst getBBox]
+  lappend buffer_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
 set strap_count 0
-foreach net_name {VDD VSS} first_y [list $first_vdd_rail [expr {$first_vdd_rail + $strap_pitch_m6 / 2.0}]] {
-  set swire [lindex [[$block findNet $net_name] getSWires] 0]
-  for {set y $first_y} {$y * $dbu < [$core_box yMax]} {set y [expr {$y + $strap_pitch_m6}]} {
-    set low [expr {round($y * $dbu) - $half_width}]
-    set high [expr {round($y * $dbu) + $half_width}]
-    set x [$die xMin]
-    foreach span $macro_spans {
-      lassign $span left right bottom top
-      if {$bottom < $high && $top > $low} {
-        if {$left > $x} {
-          odb::dbSBox_create $swire $m6 $x $low $left $high STRIPE
-        }
-        set x [expr {max($x, $right)}]
-      }
-    }
-    odb::dbSBox_create $swire $m6 $x $low [$die xMax] $high STRIPE
-    incr strap_count
+set rows_top [expr {[lindex [lindex [lsort -real -index 3 $buffer_spans] end] 3] + $dense_margin}]
+set rows_bottom [expr {[lindex [lindex [lsort -real -index 2 $buffer_spans] 0] 2] - $dense_margin}]
+set strap_rows {}
+for {set y $first_vdd_rail} {$y * $dbu < [$core_box yMax]} {set y [expr {$y + $pitch}]} {
+  set pitch [expr {$y >= $rows_bottom && $y <= $rows_top ? $m6_dense_pitch : $strap_pitch_m6}]
+  lappend strap_rows [list VDD $y] [list VSS [expr {$y + $pitch / 2.0}]]
+}
+foreach row $strap_rows {
+  lassign $row net_name y
+  if {$y * $dbu >= [$core_box yMax]} {
+    continue
   }
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set low [expr {round($y * $dbu) - $half_width}]
+  set high [expr {round($y * $dbu) + $half_width}]
+  set x [$die xMin]
+  foreach span $macro_spans {
+    lassign $span left right bottom top
+    if {$bottom < $high && $top > $low} {
+      if {$left > $x} {
+        odb::dbSBox_create $swire $m6 $x $low $left $high STRIPE
+      }
+      set x [expr {max($x, $right)}]
+    }
+  }
+  odb::dbSBox_create $swire $m6 $x $low [$die xMax] $high STRIPE
+  incr strap_count
 }
 puts [format "M6 straps: %d, first VDD strap at %.3f um" $strap_count $first_vdd_rail]
 

@@ -62,10 +62,17 @@ set pin_layers_vertical {M5}
 # so that both nets land on their own rails.
 set rail_width 0.018
 set strap_width_m6 0.288
-set strap_pitch_m6 3.78
+set strap_pitch_m6 4.86
 set strap_width_m7 0.544
-set strap_pitch_m7 5.76
+set strap_pitch_m7 7.68
 set via_cut_pitch 0.078
+# Around the buffer macros, out to this margin, the M7 straps are 3.84 um
+# apart for each net and the M6 straps seven rows apart, against 7.68 um and
+# nine rows elsewhere, so that each layer's share of its tracks stays under
+# 30% over the die. The two nets' M6 straps lie an odd number of rows apart.
+set dense_margin 8.0
+set m7_dense_pitch 3.84
+set m6_dense_pitch 3.78
 # The first strap is VSS, 1.08 um into the core. Over the buffer macros the
 # straps come in pairs, 1.44 um between the centres of VDD and VSS, and a
 # regular strap nearer than its width and 0.2 um to a pair strap is dropped.
@@ -76,6 +83,7 @@ set m7_strap_gap 0.2
 set macro_pin_pitch 0.768
 set macro_first_vss_pin 0.048
 set macro_strap_width_m6 0.16
+set macro_strap_pitch_m6 1.536
 set macro_strap_width_m5 0.12
 set macro_strap_pitch_m5 2.09
 # The deck wants 30 nm between V1 corners where neither cut has an M2 end
