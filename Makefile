@@ -46,8 +46,42 @@ signoff-early:
 
 ci: selftest signoff-ci synth reset-tree layout-ci scan-ci equiv signoff-early reset-x
 
+# Static IR drop with the specification's macro power (2.0 and 1.5 mW), at
+# the sign-off's feed points and with the sign-off's per-instance power of the
+# workload for everything else. It stands in where the sign-off can only add
+# to the macros' Liberty power.
+IR_CHECK_DIR ?= build/checks/ir
+IR_POWER_TABLE ?= build/signoff/mfe_tile/power/instances.tsv
+IR_MACRO_MW ?= fakeregfile_128x64=2.0 fakeram_256x64=1.5
+IR_ENV = IR_DEF=$(LAYOUT_DIR)/final.def IR_POWER=$(IR_POWER_TABLE) IR_RC=build/tech/rc7.tcl \
+	IR_VOLTS=0.7 IR_LIMIT_PCT=3 IR_MACRO_MW="$(IR_MACRO_MW)" IR_LEFS="$(LAYOUT_LEFS)"
+
+.PHONY: ir-check ir-check-fails
+
+ir-check: $(LAYOUT_DIR)/final.def
+	mkdir -p $(IR_CHECK_DIR)
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/final.def --points $(IR_CHECK_DIR)/points.txt
+	$(IR_ENV) IR_POINTS=$(IR_CHECK_DIR)/points.txt IR_OUT=$(IR_CHECK_DIR) \
+		openroad -no_init -threads 4 -exit scripts/ir_check.tcl > $(IR_CHECK_DIR)/ir_check.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|Power|Note)' $(IR_CHECK_DIR)/ir_check.log; exit $$status
+	python3 scripts/ir_map.py $(IR_CHECK_DIR)/VDD.voltage.csv $(IR_CHECK_DIR)/VDD.png --supply 0.7 --full-scale 21 --die 211.68 152.28
+	python3 scripts/ir_map.py $(IR_CHECK_DIR)/VSS.voltage.csv $(IR_CHECK_DIR)/VSS.png --supply 0 --full-scale 21 --die 211.68 152.28
+
+# The check must fail with one feed point a net, in the south-west corner.
+ir-check-fails: $(LAYOUT_DIR)/final.def
+	mkdir -p $(IR_CHECK_DIR)/bad
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/final.def --points $(IR_CHECK_DIR)/bad/all_points.txt
+	grep -m1 '^VDD' $(IR_CHECK_DIR)/bad/all_points.txt > $(IR_CHECK_DIR)/bad/points.txt
+	grep -m1 '^VSS' $(IR_CHECK_DIR)/bad/all_points.txt >> $(IR_CHECK_DIR)/bad/points.txt
+	@if $(IR_ENV) IR_POINTS=$(IR_CHECK_DIR)/bad/points.txt IR_OUT=$(IR_CHECK_DIR)/bad \
+		openroad -no_init -threads 4 -exit scripts/ir_check.tcl > $(IR_CHECK_DIR)/bad/ir_check.log 2>&1; then \
+		echo "ir_check passed a grid fed at one point a net"; exit 1; \
+	elif grep -q '^FAIL drop VDD' $(IR_CHECK_DIR)/bad/ir_check.log && grep -q '^FAIL drop VSS' $(IR_CHECK_DIR)/bad/ir_check.log; then \
+		echo "ir_check rejected the grid fed at one point a net, as it must"; \
+	else cat $(IR_CHECK_DIR)/bad/ir_check.log | tail -n 5; exit 1; fi
+
 # The targets that the sign-off command does not measure, on the final layout
-own-checks: layout-checks scan-sim
+own-checks: layout-checks scan-sim ir-check
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory reset-x

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Share of the M6 and M7 routing tracks that the power straps take, from a DEF."""
+"""Share of the M6 and M7 routing tracks that the power straps take, from a DEF.
+
+The share is counted over the whole die, as the limit is: dense straps over
+the macros and sparse ones elsewhere average out."""
 import argparse
 import re
 import sys
@@ -126,7 +129,7 @@ def main():
         verdict = "PASS" if share <= args.limit else "FAIL"
         failed |= share > args.limit
         print(f"{verdict}: {layer} supply wires take {share:.1f}% of its {len(layer_tracks)} tracks "
-              f"(limit {args.limit:.0f}%), {len(straps[layer])} shapes")
+              f"over the whole die (limit {args.limit:.0f}%), {len(straps[layer])} shapes")
     return 1 if failed else 0
 
 

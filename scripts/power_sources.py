@@ -75,7 +75,8 @@ def power_table(points, source):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("toml_file")
+    parser.add_argument("toml_file", nargs="?")
+    parser.add_argument("--points", help="also write the points as 'net layer x y' lines to this file")
     args = parser.parse_args()
 
     try:
@@ -84,6 +85,14 @@ def main():
     except (AttributeError, ValueError) as error:
         print(f"FAIL: {args.def_file}: {error}")
         return 1
+
+    if args.points:
+        with open(args.points, "w") as out:
+            for net, net_points in points.items():
+                for x, y in net_points:
+                    out.write(f"{net} M7 {x:.3f} {y:.3f}\n")
+    if not args.toml_file:
+        return 0
 
     # Replace the sources inside [power], and nothing else.
     lines = open(args.toml_file).read().split("\n")
