@@ -79,7 +79,7 @@ for {set step 0} {$step <= $trunk_buffers} {incr step} {
 # H-tree from the centre to the quadrant taps
 # A second level of sixteen taps left the builder 64 ps of skew between
 # unevenly loaded taps, against 12 ps with four.
-set tree_buffer BUFx16f_ASAP7_75t_L
+set tree_buffer BUFx16f_ASAP7_75t_SL
 set quarter_x [expr {[$core dx] / 4.0 / $dbu}]
 set quarter_y [expr {[$core dy] / 4.0 / $dbu}]
 set taps {}
@@ -123,13 +123,15 @@ detailed_placement
 
 # leaf trees, gated branches and the ring clock
 # The trunk and H-tree are held while the builder grows the clusters under
-# each tap and balances the gated branches against the rest.
+# each tap and balances the gated branches against the rest. The pin's net
+# is held too, since the entry buffer already drives the trunk.
 set held_cells [get_cells {clock_trunk_* clock_h*}]
-set_dont_touch [get_nets $trunk_nets]
+set held_nets [concat [get_nets $trunk_nets] [list $core_clock_net]]
+set_dont_touch $held_nets
 set_dont_touch $held_cells
 set leaf_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $leaf_buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none
-unset_dont_touch [get_nets $trunk_nets]
+unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 foreach tap_net $tap_nets {
   if {[llength [get_pins -of_objects [get_nets $tap_net] -filter "direction == input"]] == 0} {
@@ -161,23 +163,33 @@ foreach tap_net $tap_nets {
 puts "Ungated leaf nets: [llength $leaves]"
 
 # SRAM clock gates on the H-tree taps
-# Each gate is placed beside its SRAM clock pin, sized up to drive the pin,
-# and fed straight from the nearest H-tree tap. The SRAMs are then clocked
-# somewhat ahead of the registers that drive their inputs, since their
-# inputs need 50 ps of hold and their read data has setup slack to spare.
+# Each gate is placed beside its SRAM clock pin and sized up to drive the
+# pin. The gates near each H-tree tap share one buffer fed from the tap, at
+# their centre. The SRAMs are then clocked somewhat ahead of the registers
+# that drive their inputs, which need 50 ps of hold, while their read data
+# has setup slack to spare.
+set sram_groups {}
 dict for {gate entry} $sram_gates {
   lassign $entry clock_pin macro_inst macro_pin
   set box [[$macro_inst findITerm $macro_pin] getBBox]
   set pin_x [expr {[$box xCenter] / double($dbu)}]
   set pin_y [expr {[$box yCenter] / double($dbu)}]
   set side [expr {[$macro_inst getOrient] eq "MY" ? 1.0 : -1.0}]
+  set gate_x [expr {$pin_x + $side * 2.0}]
   set gate_inst [$block findInst $gate]
   replace_cell $gate $sram_gate_master
-  $gate_inst setLocation [expr {round(($pin_x + $side * 2.0) * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $gate_inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($pin_y * $dbu)}]
   $gate_inst setPlacementStatus PLACED
-  set feed [nearest_tap $taps $pin_x $pin_y]
-  connect_pin $feed $clock_pin
-  puts "SRAM clock gate $gate clocked from $feed"
+  dict lappend sram_groups [nearest_tap $taps $pin_x $pin_y] [list $clock_pin $gate_x $pin_y]
+}
+dict for {tap members} $sram_groups {
+  set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
+  set net [clock_buffer clock_sram_[string map {_out {}} $tap] $sram_group_buffer $x $y $tap]
+  foreach member $members {
+    connect_pin $net [lindex $member 0]
+  }
+  puts "SRAM clock buffer on $tap: [llength $members] gates"
 }
 detailed_placement
 

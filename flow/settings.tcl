@@ -62,16 +62,17 @@ set pin_layers_vertical {M5}
 # so that both nets land on their own rails.
 set rail_width 0.018
 set strap_width_m6 0.288
-set strap_pitch_m6 4.86
+set strap_pitch_m6 3.78
 set strap_width_m7 0.544
-set strap_pitch_m7 7.68
+set strap_pitch_m7 5.76
 set via_cut_pitch 0.078
-# Around the buffer macros, out to this margin, the M7 straps are 3.84 um
-# apart for each net and the M6 straps seven rows apart, against 7.68 um and
-# nine rows elsewhere, so that each layer's share of its tracks stays under
-# 30% over the die. The two nets' M6 straps lie an odd number of rows apart.
+# Around the buffer macros, out to this margin, the M7 straps are 4.32 um
+# apart for each net against 5.76 um elsewhere. The M6 straps over the macro
+# rows may be closer too, but the straps over the macro pins take what is
+# left of the M6 budget, so both pitches are seven rows between the nets.
+# Each layer then takes just under 30% of its tracks over the die.
 set dense_margin 8.0
-set m7_dense_pitch 3.84
+set m7_dense_pitch 4.32
 set m6_dense_pitch 3.78
 # The first strap is VSS, 1.08 um into the core. Over the buffer macros the
 # straps come in pairs, 1.44 um between the centres of VDD and VSS, and a
@@ -126,6 +127,7 @@ set route_hold_margin 8
 
 # clock tree
 set sram_gate_master ICGx5_ASAP7_75t_L
+set sram_group_buffer BUFx12f_ASAP7_75t_L
 
 # ECO on the routed layout
 # Extracted hold at FF equalled or fell below sign-off's (records r07 to
