@@ -37,12 +37,14 @@ selftest:
 scan-ci:
 	$(MAKE) --no-print-directory scan-sim scan-sim-fails SCAN_NETLIST=$(LAYOUT_DIR)/7_dpl.v
 
+# Each partial run keeps its own folder, so that it never empties the
+# whole run's.
 signoff-ci:
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 signoff-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_gpl.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_gpl.def -j 4 --out build/signoff/early
 
 ci: selftest signoff-ci synth reset-tree layout-ci scan-ci equiv signoff-early reset-x
 
@@ -64,8 +66,8 @@ ir-check: $(LAYOUT_DIR)/final.def
 	$(IR_ENV) IR_POINTS=$(IR_CHECK_DIR)/points.txt IR_OUT=$(IR_CHECK_DIR) \
 		openroad -no_init -threads 4 -exit scripts/ir_check.tcl > $(IR_CHECK_DIR)/ir_check.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|Power|Note)' $(IR_CHECK_DIR)/ir_check.log; exit $$status
-	python3 scripts/ir_map.py $(IR_CHECK_DIR)/VDD.voltage.csv $(IR_CHECK_DIR)/VDD.png --supply 0.7 --full-scale 21 --die 211.68 152.28
-	python3 scripts/ir_map.py $(IR_CHECK_DIR)/VSS.voltage.csv $(IR_CHECK_DIR)/VSS.png --supply 0 --full-scale 21 --die 211.68 152.28
+	python3 scripts/ir_map.py $(IR_CHECK_DIR)/ir_map.png $(IR_CHECK_DIR)/VDD.voltage.csv:0.7 $(IR_CHECK_DIR)/VSS.voltage.csv:0 \
+		--full-scale 21 --die 211.68 152.28
 
 # The check must fail with one feed point a net, in the south-west corner.
 ir-check-fails: $(LAYOUT_DIR)/final.def
