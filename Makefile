@@ -90,7 +90,12 @@ own-checks: layout-checks scan-sim ir-check
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_DIR=build/checks/reset_x_final
 	$(MAKE) --no-print-directory reset-tree RESET_TREE_NETLIST=$(LAYOUT_DIR)/final.v
 
-# From a clean checkout to GDS and views, then the sign-off and the own checks
+# From a clean checkout to GDS and views, then the sign-off, recorded in
+# runs/signoff.csv, the own checks and the view checks. The feed points are
+# written again from the new layout, and the file is unchanged when the
+# layout is.
 signoff: tech synth gds views
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) --no-print-directory power-sources
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory layout-checks-fail ir-check-fails views-check views-check-fails

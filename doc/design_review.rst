@@ -13,6 +13,10 @@ and each now has a directed test at full rate. R13 is new and changed the
 reset synchronizers. R14 is a fault of the plan that the specification had
 already avoided, and it now has a test of its own.
 
+The power plan was reviewed again when the feed model changed, and P1 to
+P5 come from that review. They are covered by the IR attempts of runs r10
+to r13 and by the integration notes.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 32 30 25
@@ -188,3 +192,52 @@ already avoided, and it now has a test of its own.
      - A monitor in every testbench run: two cells of one input never start
        less than 16 cycles apart at the pins, multicast copies counted once,
        with a directed case of a second cell due 15 cycles after the first.
+   * - P1
+     - high
+     - An earlier feed model joined several M7 straps under each bump with a
+       15 um pad. The stack ends at M7, and a shape that wide on M7 would
+       short VDD and VSS straps 2.88 um apart, so the drop it gave (about
+       2.5%) could not be built.
+     - Each bump feeds its net at one point, on the centre of the nearest M7
+       strap of that net. The bumps lie on a 20 x 40 um grid centred on the
+       die, alternating nets along each row and from row to row, so each
+       net gets 20 points. ``scripts/power_sources.py`` writes them into the
+       sign-off configuration from the routed layout.
+     - Sign-off ``ir`` with the generated points, runs r10 to r13. The
+       pattern is a requirement on the chip in the Integration notes.
+   * - P2
+     - high
+     - The limits added 2.0 mW to the Liberty power of each 128x64 macro
+       (about 6 mW at the workload), so the sign-off counted 83 mW of macro
+       power where the specification assumes 22 mW.
+     - Nothing is added to the 128x64 macro now, and 1.5 mW stays on the
+       256x64 so that a gated clock cannot take it below the specification.
+       The sign-off still counts the Liberty power, which it cannot replace,
+       so ``make ir-check`` solves the drop again with each macro at the
+       specification's power.
+     - Sign-off ``ir`` and ``make ir-check``, run r13 and the final run.
+   * - P3
+     - medium
+     - The buffer macros draw about 17 times the current per area of the
+       logic. Strap density alone cannot follow that within 30% of the
+       tracks of each layer.
+     - The 30% is counted over the whole die, and the strap check says so.
+       Straps are closer around the buffer macros and farther apart
+       elsewhere, and the drop is also cut at its cause, the power.
+     - ``make layout-checks`` (strap share), IR attempts 2 and 3 (runs r12
+       and r13).
+   * - P4
+     - medium
+     - With one M7 strap of each net over a buffer macro, the stacks down to
+       the macro's M4 pins and the pin strips add several mV.
+     - Each buffer macro gets two M7 straps of each net, at about a quarter
+       and three quarters of its width, and M6 straps over its M4 supply
+       pins of the same net, tied to the pins by M5 straps and via arrays.
+       The table macros get the M6 and M5 straps too.
+     - IR attempt 1 (run r11) with its voltage map.
+   * - P5
+     - low
+     - The integration notes quoted 18.9 mV, 3% of 0.63 V at SS, but the
+       sign-off judges the drop at the typical corner.
+     - The notes quote 21 mV, 3% of 0.7 V.
+     - Integration notes.
