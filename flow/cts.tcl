@@ -9,20 +9,29 @@ set_wire_rc -clock -layer M5
 set clock_min_layer M6
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers, so they join the register tree afterwards.
+# SRAM clock gates off the tree
+# Each SRAM clock pin has a clock gate of its own. The tree builder would
+# put them at the leaves, and the SRAMs would then be clocked after the
+# registers that drive them, so the gates join the tree afterwards.
 set core_clock_net [get_nets -of_objects [get_ports core_clk]]
-set sram_clock_pins {}
+set sram_gates {}
 foreach pin [get_pins -of_objects $core_clock_net -filter "direction == input"] {
-  if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
-    lappend sram_clock_pins [get_full_name $pin]
+  set gate [get_cells -of_objects $pin]
+  set gated [get_nets -quiet -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  if {$gated eq ""} {
+    continue
+  }
+  foreach load [get_pins -of_objects $gated -filter "direction == input"] {
+    set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+    if {[[$load_inst getMaster] isBlock]} {
+      dict set sram_gates [get_full_name $gate] [list [get_full_name $pin] $load_inst [get_property $load lib_pin_name]]
+    }
   }
 }
-foreach pin $sram_clock_pins {
-  disconnect_pin [get_full_name $core_clock_net] $pin
+dict for {gate entry} $sram_gates {
+  disconnect_pin [get_full_name $core_clock_net] [lindex $entry 0]
 }
-puts "SRAM clock pins held apart: [llength $sram_clock_pins]"
+puts "SRAM clock gates held apart: [dict size $sram_gates]"
 
 # register and clock gate sinks
 set sinks {}
@@ -70,7 +79,7 @@ for {set step 0} {$step <= $trunk_buffers} {incr step} {
 # H-tree from the centre to the quadrant taps
 # A second level of sixteen taps left the builder 64 ps of skew between
 # unevenly loaded taps, against 12 ps with four.
-set tree_buffer BUFx16f_ASAP7_75t_L
+set tree_buffer BUFx16f_ASAP7_75t_SL
 set quarter_x [expr {[$core dx] / 4.0 / $dbu}]
 set quarter_y [expr {[$core dy] / 4.0 / $dbu}]
 set taps {}
@@ -114,13 +123,15 @@ detailed_placement
 
 # leaf trees, gated branches and the ring clock
 # The trunk and H-tree are held while the builder grows the clusters under
-# each tap and balances the gated branches against the rest.
+# each tap and balances the gated branches against the rest. The pin's net
+# is held too, since the entry buffer already drives the trunk.
 set held_cells [get_cells {clock_trunk_* clock_h*}]
-set_dont_touch [get_nets $trunk_nets]
+set held_nets [concat [get_nets $trunk_nets] [list $core_clock_net]]
+set_dont_touch $held_nets
 set_dont_touch $held_cells
 set leaf_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $leaf_buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none
-unset_dont_touch [get_nets $trunk_nets]
+unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 foreach tap_net $tap_nets {
   if {[llength [get_pins -of_objects [get_nets $tap_net] -filter "direction == input"]] == 0} {
@@ -151,31 +162,34 @@ foreach tap_net $tap_nets {
 }
 puts "Ungated leaf nets: [llength $leaves]"
 
-# SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the net
-# that feeds the nearest leaf buffer, so that it is clocked with the leaf's
-# registers and loads no leaf with the long wire to the macro edge.
-set sram_buffer BUFx16f_ASAP7_75t_L
-set sram_macros {}
-foreach pin $sram_clock_pins {
-  dict lappend sram_macros [get_full_name [get_cells -of_objects [get_pins $pin]]] $pin
-}
-set sram_index 0
-dict for {macro pins} $sram_macros {
-  set inst [$block findInst $macro]
-  set box [[$inst findITerm [get_property [get_pins [lindex $pins 0]] lib_pin_name]] getBBox]
+# SRAM clock gates on the H-tree taps
+# Each gate is placed beside its SRAM clock pin and sized up to drive the
+# pin. The gates near each H-tree tap share one buffer fed from the tap, at
+# their centre. The SRAMs are then clocked somewhat ahead of the registers
+# that drive their inputs, which need 50 ps of hold, while their read data
+# has setup slack to spare.
+set sram_groups {}
+dict for {gate entry} $sram_gates {
+  lassign $entry clock_pin macro_inst macro_pin
+  set box [[$macro_inst findITerm $macro_pin] getBBox]
   set pin_x [expr {[$box xCenter] / double($dbu)}]
   set pin_y [expr {[$box yCenter] / double($dbu)}]
-  set leaf [nearest_tap $leaves $pin_x $pin_y]
-  set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
-  set feed [get_full_name [get_nets -of_objects [get_pins -of_objects $leaf_driver -filter "direction == input"]]]
-  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
-  set net [clock_buffer clock_sram_$sram_index $sram_buffer [expr {$pin_x + $side * 2.0}] $pin_y $feed]
-  foreach pin $pins {
-    connect_pin $net $pin
+  set side [expr {[$macro_inst getOrient] eq "MY" ? 1.0 : -1.0}]
+  set gate_x [expr {$pin_x + $side * 2.0}]
+  set gate_inst [$block findInst $gate]
+  replace_cell $gate $sram_gate_master
+  $gate_inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $gate_inst setPlacementStatus PLACED
+  dict lappend sram_groups [nearest_tap $taps $pin_x $pin_y] [list $clock_pin $gate_x $pin_y]
+}
+dict for {tap members} $sram_groups {
+  set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
+  set net [clock_buffer clock_sram_[string map {_out {}} $tap] $sram_group_buffer $x $y $tap]
+  foreach member $members {
+    connect_pin $net [lindex $member 0]
   }
-  puts "SRAM $macro clocked from $feed"
-  incr sram_index
+  puts "SRAM clock buffer on $tap: [llength $members] gates"
 }
 detailed_placement
 
@@ -212,7 +226,7 @@ detailed_placement
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

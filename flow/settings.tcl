@@ -66,6 +66,27 @@ set strap_pitch_m6 3.78
 set strap_width_m7 0.544
 set strap_pitch_m7 5.76
 set via_cut_pitch 0.078
+# Around the buffer macros, out to this margin, the M7 straps are 4.32 um
+# apart for each net against 5.76 um elsewhere. The M6 straps over the macro
+# rows may be closer too, but the straps over the macro pins take what is
+# left of the M6 budget, so both pitches are seven rows between the nets.
+# Each layer then takes just under 30% of its tracks over the die.
+set dense_margin 8.0
+set m7_dense_pitch 4.32
+set m6_dense_pitch 3.78
+# The first strap is VSS, 1.08 um into the core. Over the buffer macros the
+# straps come in pairs, 1.44 um between the centres of VDD and VSS, and a
+# regular strap nearer than its width and 0.2 um to a pair strap is dropped.
+set m7_first_offset 1.08
+set m7_pair_spacing 1.44
+set m7_strap_gap 0.2
+# Macro supply pins are M4 strips at 0.384 um, VSS first at the macro's edge.
+set macro_pin_pitch 0.768
+set macro_first_vss_pin 0.048
+set macro_strap_width_m6 0.16
+set macro_strap_pitch_m6 1.536
+set macro_strap_width_m5 0.12
+set macro_strap_pitch_m5 2.09
 # The deck wants 30 nm between V1 corners where neither cut has an M2 end
 # cap, and the router knows only the 18 nm of the LEF. Each grid V1 array is
 # kept free of signal cuts for this much around it during detailed routing.
@@ -88,21 +109,32 @@ set ring_chain 16
 # Flops and clock gates stay in LVT when repair sizes them.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* SDFL* ICGx*DC* *_ASAP7_75t_R
   SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+# The pattern above also bars the hold delay cells, which hold repair alone
+# may use: one HB4xp67 gives the delay of several small buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set placement_density 0.62
 set clock_insertion_estimate 300
 set max_fanout 24
 set min_routing_layer M2
 set max_routing_layer M7
 set setup_margin 0
-# Hold is repaired to 20 ps after the tree, and with 10 ps more at global
-# route, so that it survives the change to extracted wires at FF.
-set hold_margin 20
+# Hold margins follow the measured error of each stage's wire estimate
+# against extraction at FF. After the tree only real misses are repaired,
+# since global route repairs again. At global route 8 ps leaves about 20
+# endpoints short after extraction, and the ECO stage repairs those.
+set cts_hold_margin 0
+set route_hold_margin 8
+
+# clock tree
+set sram_gate_master ICGx5_ASAP7_75t_L
+set sram_group_buffer BUFx12f_ASAP7_75t_L
 
 # ECO on the routed layout
-# Extracted hold at FF equalled sign-off's (records r07 and r08), so the 5 ps
-# margins only cover the nets that the ECO reroutes.
+# Extracted hold at FF equalled or fell below sign-off's (records r07 to
+# r09), so the margins only cover the nets that the ECO reroutes. A larger
+# hold margin made the repair pad a thousand endpoints that already met it.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 2
 
 # steps used by several stages
 proc scan_twin {master_name} {
@@ -203,6 +235,13 @@ proc report_corner_slack {} {
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
+}
+
+proc repair_hold {margin} {
+  global dont_use_cells hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $dont_use_cells
 }
 
 proc save_stage {name} {
