@@ -48,14 +48,14 @@ south  M5     38     ``core_clk`` at x = 3.18 um and ``core_rst_n`` at
 
 No pin is on M6 or M7. The power straps on those layers run to the die edge
 and would shut pins in, and the chip connects to them as described below. The
-pin positions are those of the routed layout of run r07. ``tile_id`` is a static
+pin positions are those of the routed layout of run r14. ``tile_id`` is a static
 strap that the chip ties to the tile's number on the ring.
 
 Power grid
 ==========
 
 The grid is built by the project's power grid stage and has one supply pair,
-VDD and VSS, at 0.63 V at the SS corner.
+VDD and VSS, at 0.63 V at the SS corner and 0.7 V at TT.
 
 =====  ========  =========================================  ==================
 Layer  Width     Pitch                                      Direction
@@ -63,68 +63,86 @@ Layer  Width     Pitch                                      Direction
 M1     0.018 um  every row (0.27 um), on the cell rails     horizontal
 M6     0.288 um  3.78 um per net (VDD and VSS 1.89 um       horizontal
                  apart), centred on rails of its own net
-M7     0.544 um  5.76 um per net (VDD and VSS 2.88 um       vertical
-                 apart), from 1.08 um inside the core
+M7     0.544 um  4.32 um per net from x = 24.2 to 128.9 um  vertical
+                 (the buffer macro block), 5.76 um per net
+                 elsewhere, VSS first at 1.08 um inside the
+                 core, and a VDD and VSS pair 1.44 um apart
+                 at a quarter and three quarters of each
+                 buffer macro column
+M6     0.16 um   over every other M4 supply pin of a macro  horizontal
+                 (1.536 um per net), macros only
+M5     0.12 um   2.09 um per net, macros only, tying the    vertical
+                 M4 pins to the M6 straps
 =====  ========  =========================================  ==================
 
-The rails are tied to M7 by via stacks, each M6 strap joins M7 where it
-crosses a strap of its own net, and the macros' M4 supply pins are reached
-from the M7 straps by via stacks. The M6 straps stop at the macro halos, and
-the M6 and M7 straps extend to the die edge. The straps take 24.2% of the M6
-tracks and 23.9% of the M7 tracks (run r06), against the specification's
-ceiling of 30%.
+The rails are tied to M7 by via stacks, and each M6 strap joins M7 where it
+crosses a strap of its own net. The core's M6 straps stop at the macro halos
+and the M7 straps run the full height of the die. Over each macro the M6
+straps lie on its M4 supply pins of the same net and reach them through the
+M5 straps and via arrays at 78 nm cut pitch. The straps take @@M6@@ of the M6
+tracks and @@M7@@ of the M7 tracks over the whole die (run r14), against the
+specification's ceiling of 30%.
 
-We assume that the chip feeds VDD and VSS at points on the tile's M7 straps.
-Each net gets an array at 40 um pitch in both directions, and the arrays are
-offset by 20 um from each other. Nominally the VDD points lie at
-(20 + 40i, 20 + 40j) um and the VSS points at (40 + 40i, 40 + 40j) um in die
-coordinates, and each point is moved in x to the centre of the nearest M7
-strap of its net. The exact coordinates used by the IR analysis are in the
-sign-off configuration of the tile (``signoff/mfe_tile.toml``, table
-``[power]``, key ``sources``), and the chip must feed the tile at those
-points.
+Feed points
+-----------
 
-The specification's limit on static IR drop is 3% of the supply (18.9 mV) per
-rail, counted from the feed points. This is the block's share only. The drop
-in the chip's grid up to the feed points adds to it, so the chip's own budget
-must leave the tile its 3%. For the analysis each 128 x 64 macro counts
-2.0 mW and each 256 x 64 macro 1.5 mW, and the logic takes the activity of the
-workload simulation. Note that the sign-off adds this macro power on top of
-the macros' Liberty power rather than in its place, so the analysis counts
-more macro power than the specification gives.
+The chip must feed the tile at one point for each bump over it. This is a
+requirement on the chip, because the IR analysis of the tile assumes it.
 
-The tile does not meet the limit with these feed points. Sign-off's IR check
-on the routed layout gave 13.4% on VDD and 18.1% on VSS (run r06), worst at
-the buffer macros. The macros draw most of the power and each hangs on one or
-two M7 straps, and the logic alone drops more than 3% with feed points 40 um
-apart. For the tile to meet its 3% the chip must feed it at denser points, or
-through pads that span several straps. This is an open item (section Open
-items).
+* The bumps lie on a grid of 20 um along x and 40 um along y, centred on the
+  die with the die's centre between bumps: 10 columns at x = 15.84 + 20i um
+  and 4 rows at y = 16.14 + 40j um, in die coordinates.
+* The nets alternate along each row and from row to row. The bump at
+  (15.84, 16.14) is VDD, and a bump is VDD where i + j is even. Each net has
+  20 bumps, one for every 1,600 um2.
+* Each bump feeds its net at one point on the centre line of the nearest M7
+  strap of that net, at the bump's y. The seven-metal stack has no layer
+  above M7 on which a wider pad could join several straps, and a pad wider
+  than 2.3 um on M7 would short the two nets.
+
+The exact points are generated from the routed layout by
+``scripts/power_sources.py`` and listed in the sign-off configuration
+(``signoff/mfe_tile.toml``, table ``[power]``, key ``sources``). They are
+also the supply pins of the LEF abstract, whose VDD and VSS pins are the
+whole M7 straps.
+
+IR drop
+-------
+
+The specification allows a static drop of 3% per rail, counted from the feed
+points. The sign-off judges it at the typical corner, so the tile's share is
+21 mV of 0.7 V. The drop in the chip's grid up to the feed points adds to
+it, and the chip's budget must leave the tile its 3%.
+
+@@IR@@
 
 Clocks
 ======
 
 ``core_clk`` (909 ps, 1.1 GHz) enters at the south-west corner from the
-chip's spine. Inside the tile a trunk of two buffers on M6 and M7, at double
-width and spacing, runs to the core centre, and one H-tree level feeds four
-quadrant taps. The leaf clusters hang under the taps, and each SRAM's clock
-pins have an LVT buffer of their own fed from a leaf net. ``ring_clk`` (10 ns, 100 MHz, asynchronous to
+chip's spine. Inside the tile an entry buffer drives a trunk on M6 and M7, at
+double width and spacing, to a buffer at the core centre, and one H-tree
+level of SLVT buffers feeds four quadrant taps. The leaf clusters hang under
+the taps. Each SRAM clock pin has a clock gate of its own, enabled by its
+port's enable, and the gates near each tap share one buffer fed straight
+from the tap, so the SRAMs are clocked somewhat ahead of the registers that
+drive their inputs. ``ring_clk`` (10 ns, 100 MHz, asynchronous to
 ``core_clk``) enters on the north edge and has a small tree of its own.
 
 ==============================  =============================  ==================
-Budget                          Limit                          Routed (run r06)
+Budget                          Limit                          Routed (run r14)
 ==============================  =============================  ==================
-``core_clk`` insertion delay    at most 350 ps, pin to         330.7 ps at SS
-                                register clock pins
-``core_clk`` skew               at most 80 ps                  30.8 ps at SS
+``core_clk`` insertion delay    at most 350 ps, pin to         @@INS@@ at SS
+                                register and SRAM clock pins
+``core_clk`` skew               at most 80 ps                  @@SKEW@@ at SS
 setup uncertainty               3% of each period (27.3 ps
                                 core, 300 ps ring and shift)
 hold uncertainty                8 ps
 ==============================  =============================  ==================
 
-The routed figures come from the project's own clock report. The insertion
-is within the limit but above the 320 ps that the plan aimed at after the
-tree.
+The routed figures come from the project's own clock report
+(``make layout-checks``). The chip must match the insertion delay when it
+balances its own registers against the tile's.
 
 The chip only has to deliver ``core_clk`` to the corner pin. Its own skew
 between the tile's pin and the link partners' registers must be planned
@@ -200,7 +218,7 @@ Chains         Ports                                   Clock         Length
 1 ring         ``scan_in[16]``, ``scan_out[16]``       ``ring_clk``  213 flops
 =============  ======================================  ============  ==========
 
-The lengths come from the frozen netlist's layout (run r07). Each
+The lengths come from the layout of run r14. Each
 ``scan_out`` passes an AND gate with ``scan_en``, so it is low in functional
 mode. Shift runs at 100 MHz on both
 clocks in mode ``shift``, with ``scan_en`` high and ``test_mode`` high.
@@ -214,22 +232,72 @@ and ``test_mode`` are tied low.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout and the installed tools.
+``make views`` builds every view from a clean checkout and the installed
+tools into ``build/views``, and ``make views-check`` checks each one. None is
+committed.
 
-==================  =========================================================
-View                Contents
-==================  =========================================================
-GDS                 the routed tile merged with the kit's cell layouts, seven
-                    metals, no shapes on M8, M9, V7 or V8
-LEF abstract        outline, pins and obstructions of the routed tile
-Liberty             timing model of the tile at the sign-off corners
-netlist             Verilog of the routed tile, with scan chains
-SPEF                parasitics extracted from the routed tile
-SDC                 constraints for the modes ``func`` and ``shift``
-technology script   one script that writes the seven-metal technology files
-                    from the installed kit, on which the kit's DRC and LVS
-                    decks run unchanged
-==================  =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - View
+     - Contents
+     - Use
+   * - ``mfe_tile.gds``
+     - the routed tile merged with the kit's cell layouts, seven metals,
+       nothing on M8, M9, V7 or V8
+     - the chip's GDS merge
+   * - ``mfe_tile.lef``
+     - outline, signal pins on their edges and layers, VDD and VSS pins on
+       the whole M7 straps, obstructions on M1 to M7
+     - chip floorplan and routing
+   * - ``mfe_tile.v``
+     - the routed netlist with the scan chains
+     - chip netlist, gate-level simulation, test
+   * - ``mfe_tile.ss.lib``, ``mfe_tile.tt.lib``, ``mfe_tile.ff.lib``
+     - timing model at SS, TT and FF, each written in a session of its own
+     - chip static timing
+   * - ``mfe_tile.ss.spef`` and the other corners
+     - extracted parasitics at each corner
+     - flat chip timing with the netlist
+   * - ``mfe_tile.func.sdc``, ``mfe_tile.shift.sdc``
+     - the functional and shift constraints without the port drivers
+     - chip constraints
+   * - ``make_tech7.py``
+     - writes the seven-metal technology LEF, RC file, layer map and KLayout
+       technology from the installed kit
+     - rebuilding the stack
+
+The constraints leave out the ``BUFx4`` port drivers of our own constraints,
+because the chip times its own drivers into the tile's pins, and a model
+written with a driver on the clock port would carry that driver's delay in
+every arc.
+
+The checks are our own and each fails on a bad input (``make
+views-check-fails``). The LEF is read back into OpenROAD with the seven-metal
+technology LEF, its pins are matched to the netlist's ports by name,
+direction, edge and layer, its size is the frozen outline, and every bump of
+the pattern above lands on a supply pin of its net. Each Liberty model is
+placed in a wrapper and compared port by port with flat routed timing at the
+same corner. Every arc lies within 3 ps (run r14: @@LIB@@), except hold on
+``tile_id``, where the model is 6 to 11 ps stricter than flat timing because
+the router's timer takes a faster arc through one cell whose two inputs
+share that net. ``tile_id`` is a static strap, and the stricter figure is
+safe. The netlist is proved equal to the RTL in functional mode.
+
+Hold at the input ports
+-----------------------
+
+An earlier SS view showed -15 ps of hold at two ports once the port drivers
+were left out: ``scan_in[9]`` (-15.5 ps) and ``scan_in[8]`` (-11.8 ps). Both
+end on the scan input of the first flop of a chain on a late, clock-gated
+branch, 43 ps after the mean clock arrival, behind only one or two buffers.
+Our constraints model each input with a ``BUFx4`` driver, which adds 30 ps at
+SS and 13 ps at FF, so hold repair saw them as met. The ECO stage now repairs
+hold on extracted wires, and on the views of run r14 the worst input hold
+without drivers is @@PORTHOLD@@. The chip must time its own drivers into the
+pins against a minimum input delay of 0 from the tile's mean clock arrival,
+which every port meets.
 
 Open items
 ==========

@@ -1,8 +1,8 @@
 Runs
 ====
 
-The RTL was frozen at commit ca21059 (run r07) and changed once after, at
-commit 7153414 (run r09). Each row is one run of the flow, at SS with the specification's uncertainty and
+The RTL was frozen at commit ca21059 (run r07) and changed twice after, at
+commit 7153414 (run r09) and commit 7a86761 (run r13). Each row is one run of the flow, at SS with the specification's uncertainty and
 5% derates unless the stage says otherwise. Slack is in ps and area is the
 standard-cell area from the stage's own report. A record of each run that
 decided something is beside this file. ``signoff.csv`` is generated: the
@@ -132,3 +132,43 @@ holds later runs within 2% of it.
      - 0
      - 17,360 (57%)
      - r09
+   * - r10
+     - reset flops (7153414)
+     - power and IR on the r09 layout, new limits and feed points
+     - as r09
+     - as r09
+     - as r09
+     - 0
+     - 0
+     - 17,360 (57%)
+     - r10
+   * - r11
+     - reset flops (7153414)
+     - GDS, power and IR (IR attempt 1)
+     - +78.7 (flow)
+     - 0
+     - +5.0 at FF (flow)
+     - 0
+     - 0 (router)
+     - 16,814 (55%)
+     - r11
+   * - r12
+     - reset flops (7153414)
+     - GDS, power and IR (IR attempt 2)
+     - +56.5 (flow)
+     - 0
+     - +8.3 at FF (flow)
+     - 0
+     - 0 (router)
+     - 16,753 (55%)
+     - r12
+   * - r13
+     - SRAM clock gates (7a86761)
+     - GDS, power and IR (IR attempt 3), DRC
+     - +106.6 (flow)
+     - 0
+     - +7.9 at FF (flow)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 15,591 (51%)
+     - r13
