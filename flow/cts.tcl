@@ -82,10 +82,26 @@ for {set step 0} {$step <= $trunk_buffers} {incr step} {
 set tree_buffer BUFx16f_ASAP7_75t_SL
 set quarter_x [expr {[$core dx] / 4.0 / $dbu}]
 set quarter_y [expr {[$core dy] / 4.0 / $dbu}]
+# A tap that falls beside a macro moves along x, away from it, since the
+# rails there end at the halo without a supply stack near the tap.
+set tap_clearance 6.0
 set taps {}
 foreach {side_x side_y} {-1 -1 1 -1 -1 1 1 1} {
   set x [expr {$centre_x + $side_x * $quarter_x}]
   set y [expr {$centre_y + $side_y * $quarter_y}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($dbu) - $macro_halo_x - $tap_clearance}]
+    set right [expr {[$box xMax] / double($dbu) + $macro_halo_x + $tap_clearance}]
+    set bottom [expr {[$box yMin] / double($dbu) - $macro_halo_y}]
+    set top [expr {[$box yMax] / double($dbu) + $macro_halo_y}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set x [expr {$x - $left < $right - $x ? $left : $right}]
+    }
+  }
   lappend taps [list [clock_buffer clock_h1_[llength $taps] $tree_buffer $x $y $net] $x $y]
 }
 
@@ -191,6 +207,53 @@ dict for {tap members} $sram_groups {
   }
   puts "SRAM clock buffer on $tap: [llength $members] gates"
 }
+detailed_placement
+
+# clock buffers between a VDD and a VSS strap
+# A clock buffer or SRAM clock gate draws tens of times the current of a
+# logic cell, and the M1 rails are the grid's most resistive layer, so each
+# one is centred between neighbouring M7 straps of the two nets, where the
+# rails meet their stacks.
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set strap_centres {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7 && [$box getDY] > [$box getDX]} {
+        lappend strap_centres [list [expr {([$box xMin] + [$box xMax]) / 2}] $net_name]
+      }
+    }
+  }
+}
+set strap_centres [lsort -integer -index 0 -unique $strap_centres]
+set midpoints {}
+foreach left [lrange $strap_centres 0 end-1] right [lrange $strap_centres 1 end] {
+  if {[lindex $left 1] ne [lindex $right 1]} {
+    lappend midpoints [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+  }
+}
+set site [expr {round($site_width * $dbu)}]
+set clock_cells [lmap gate [dict keys $sram_gates] {$block findInst $gate}]
+foreach inst [$block getInsts] {
+  if {[string match {clock_*} [$inst getName]] || [string match {clkbuf_*} [$inst getName]]} {
+    lappend clock_cells $inst
+  }
+}
+set moved 0
+foreach inst $clock_cells {
+  set box [$inst getBBox]
+  set centre [$box xCenter]
+  set best [lindex $midpoints 0]
+  foreach midpoint $midpoints {
+    if {abs($midpoint - $centre) < abs($best - $centre)} {
+      set best $midpoint
+    }
+  }
+  set x [expr {[$core xMin] + round(($best - [$box getDX] / 2 - [$core xMin]) / double($site)) * $site}]
+  $inst setLocation $x [$box yMin]
+  incr moved
+}
+puts "Clock buffers and SRAM clock gates centred between supply straps: $moved"
 detailed_placement
 
 # port budgets follow the tree
