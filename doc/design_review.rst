@@ -15,7 +15,8 @@ already avoided, and it now has a test of its own.
 
 The power plan was reviewed again when the feed model changed, and P1 to
 P5 come from that review. They are covered by the IR attempts of runs r10
-to r13 and by the integration notes.
+to r13 and by the integration notes. C1 to C3 were found during the closure
+work on the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +242,36 @@ to r13 and by the integration notes.
        sign-off judges the drop at the typical corner.
      - The notes quote 21 mV, 3% of 0.7 V.
      - Integration notes.
+   * - C1
+     - medium
+     - Every SRAM input needs 50 ps of hold at every corner, and the SRAM
+       clock pins were the latest sinks of the tree. Their inputs took
+       several hold buffers each, and the SRAM pins set the insertion delay.
+     - Each SRAM clock pin has a clock gate of its own, held off the tree
+       while it is built and fed from the nearest H-tree tap through one
+       buffer per tap, so the SRAMs are clocked about as early as the
+       earliest registers.
+     - Own clock report (insertion and skew with the SRAM pins counted),
+       sign-off ``slack`` and ``clocks``, records r13 and r14.
+   * - C2
+     - medium
+     - The timing views, written without port drivers, showed -15.5 ps of
+       hold at ``scan_in[9]`` and -11.8 ps at ``scan_in[8]`` at SS. Both
+       reach the first flop of a chain on a late gated branch, and the
+       constraints' ``BUFx4`` driver, 30 ps at SS, had hidden the miss from
+       hold repair.
+     - The ECO stage repairs hold on extracted wires after routing, and the
+       views and the constraints handed to the chip carry no port driver.
+       The integration notes state what the chip must time into the pins.
+     - ``make views-check`` (each model against flat routed timing),
+       record r14.
+   * - C3
+     - low
+     - At the specification's macro power the worst drop lay on M1 rails
+       that end at a macro halo, under a clock buffer or an SRAM clock gate,
+       where the nearest supply stack is a few microns away.
+     - Clock buffers and SRAM clock gates are centred between M7 straps of
+       the two nets, and an H-tree tap beside a macro moves clear of it.
+       At the specification's power the drop still misses 3% there, by
+       0.02% on VDD and 0.18% on VSS, and stays open.
+     - ``make ir-check``, record r14.

@@ -367,6 +367,15 @@ The credit reservation (section Allocator, credits and ordering) added about
 61,071 standard cells (run r05) with 13,094 flops. Every count is well under
 the specification's ceiling of 100,000 cells.
 
+The final RTL, with the two reset flops of finding R13 and the SRAM clock
+gates, synthesizes to 60,357 standard cells with 13,098 flops and 118 clock
+gates. The routed layout of record r14 adds the clock tree, the port
+buffers, timing repair and 4,519 hold buffers, for 15,647 um2 of cells and
+macros, 51% of the frozen core of 207.36 x 147.96 um in a die of
+211.68 x 152.28 um. The hold buffers were 23,085 and the utilization 57%
+before hold repair was set to the margins that extraction supports
+(record r13).
+
 Credits and buffers
 -------------------
 
@@ -544,27 +553,38 @@ request, so the bound leaves a full period of margin. The reset pins are
 asynchronous and bound in the same way.
 
 ``core_clk`` enters within 10 um of the south-west corner. A scripted trunk
-of two buffers runs from the pin to the core centre, and one H-tree level
-feeds four quadrant taps. The trunk and the H-tree are routed on M6 and M7 at
-double width and spacing. The tree builder then grows the leaf clusters under
-each tap, with the trunk and taps held. The farthest sinks are the north-east output registers, about
-350 um of tree from the entry, and the table SRAMs in the north centre.
+runs from an entry buffer at the pin to a buffer at the core centre, and one
+H-tree level of four SLVT buffers feeds the quadrant taps. The trunk and the
+H-tree are routed on M6 and M7 at double width and spacing. The tree builder
+then grows the leaf clusters under each tap, with the trunk, the taps and the
+pin's net held, so that it adds no root buffer of its own. A tap that falls
+beside a macro moves 6 um clear of its halo.
 
-The SRAM clock pins sit on the register tree, not on a tree of their own. The
-builder would put the SRAMs on a macro tree clocked well ahead of the
-registers, so they are held apart while it runs. Each SRAM then gets an LVT
-buffer of its own beside its clock pins, fed from the net that feeds the
-nearest leaf buffer. Flops, clock gates and the other clock buffers are LVT,
-and SLVT is allowed on the two trunk buffers.
+Each SRAM clock pin has a clock gate of its own, enabled by the enable of its
+port (both ports of a buffer macro, the single port of a table macro) and
+opened by ``scan_en`` for shift. The macros hold their read data while their
+port is idle, so the gates change no result, and the sign-off counts
+1.345 pJ for every macro clock edge. In the workload the table macros are not
+read at all and the buffer macros' ports are idle 15% of the time. The tree
+builder would put these gates at the leaves, and the SRAMs would then be
+clocked after the registers that drive their inputs, which need 50 ps of
+hold at every corner. So the gates are held apart while the builder runs,
+sized up to ICGx5 beside their macro's clock pin, and fed from the nearest
+H-tree tap through one buffer per tap. The SRAMs are then clocked about as
+early as the earliest registers (record r14), which takes the hold need of
+their inputs off the hold repair.
+
+Clock buffers and the SRAM clock gates draw tens of times the current of a
+logic cell, and the M1 rails are the most resistive part of the supply. Each
+one is therefore centred between neighbouring M7 straps of the two nets,
+where the rails meet their stacks. Flops, clock gates and the leaf buffers
+are LVT, and SLVT is allowed on the trunk and tap buffers.
 
 The insertion delay must stay within 350 ps and the skew within 80 ps. The
-plan aimed at 320 ps after clock tree synthesis, which leaves 30 ps for
-routing. Our own script measures both at SS after the tree and again after
-routing. On the routed layout it gave an insertion delay of 330.7 ps and a
-skew of 30.8 ps (run r06). Both are within the specification's limits, but
-the insertion is above the plan's 320 ps, so only 19 ps of the margin is left.
-The input and output registers are
-kept close to their mean arrival because the port budgets count from it.
+plan aimed at 320 ps after clock tree synthesis. Our own script measures both
+at SS on the routed layout: 301.5 ps of insertion and 36.6 ps of skew, SRAM
+clock pins included (record r14). The input and output registers are kept
+close to their mean arrival because the port budgets count from it.
 ``ring_clk`` has a small tree of its own in the north.
 
 Floorplan
@@ -644,51 +664,64 @@ Power grid
 ----------
 
 The grid is made of M1 rails along the rows and straps on M6 (horizontal) and
-M7 (vertical).
+M7 (vertical). Each layer's straps may take at most 30% of its tracks,
+counted over the whole die, so the straps are spent where the current is.
 
-=====  ========  ===========================  ==================================
-Layer  Width     Pitch                        Placement
-=====  ========  ===========================  ==================================
-M1     0.018 um  every row (0.27 um)          on the cell rails
-M6     0.288 um  3.78 um per net, VDD and     centred on a rail of its own net,
-                 VSS 1.89 um apart            stopped at the macro halos
-M7     0.544 um  5.76 um per net, VDD and     from 1.08 um inside the core, to
-                 VSS 2.88 um apart            the die edge
-=====  ========  ===========================  ==================================
+=====  ========  ============================  =================================
+Layer  Width     Pitch                         Placement
+=====  ========  ============================  =================================
+M1     0.018 um  every row (0.27 um)           on the cell rails
+M6     0.288 um  3.78 um per net, VDD and      centred on a rail of its own
+                 VSS 1.89 um apart             net, stopped at the macro halos
+M7     0.544 um  4.32 um per net over the      VSS first at 1.08 um inside the
+                 buffer macro block (x = 24.2  core, to the die edge; a VDD and
+                 to 128.9 um), 5.76 um         VSS pair 1.44 um apart at a
+                 elsewhere                     quarter and three quarters of
+                                               each buffer macro column
+M6     0.16 um   1.536 um per net, on every    over each macro's M4 supply
+                 other M4 supply pin           pins of the same net
+M5     0.12 um   2.09 um per net               over each macro, tying its M4
+                                               pins to its M6 straps
+=====  ========  ============================  =================================
 
-The rails are tied to M7 by via stacks, and each M6 strap joins the stack of
-its net wherever it crosses an M7 strap of that net. The macros' M4 supply
-pins are reached from the M7 straps by via stacks. Half the M6 pitch is an odd
-number of rows, so both nets land on rails of their own. At 0.288 um an M6
-strap and its spacing stop short of the stacks on the neighbouring rails of
-the other net. The grid tool stops on every rail without an M6 strap once M6
-is part of the rail grid, so the M6 straps are drawn by a database script in
-the power grid stage. The straps take 24.2% of the M6 tracks and 23.9% of the
-M7 tracks (run r06), against the specification's ceiling of 30%.
+The rails are tied to M7 by via stacks, and each core M6 strap joins the
+stack of its net wherever it crosses an M7 strap of that net. Half the M6
+pitch is an odd number of rows, so both nets land on rails of their own. At
+0.288 um an M6 strap and its spacing stop short of the stacks on the
+neighbouring rails of the other net. The grid tool stops on every rail
+without an M6 strap once M6 is part of the rail grid, so the core M6 straps
+are drawn by a database script in the power grid stage, while the macro
+straps are the grid tool's. All stacks through V6 use a 78 nm cut pitch. The
+straps take 29.8% of the M6 tracks and 29.7% of the M7 tracks over the die
+(record r14).
 
-The chip feeds VDD and VSS at points on the M7 straps, an array at 40 um pitch
-for each net, offset by 20 um from the other net. The sign-off configuration
-lists these points as the sources of the IR analysis, and the integration
-notes give them to the chip.
+The chip feeds each net at one point for each bump over the tile: a grid of
+20 um along x and 40 um along y, centred on the die, with the nets
+alternating along each row and from row to row, so each net has 20 points.
+Each point lies on the centre of the nearest M7 strap of its net. The
+integration notes give the pattern as a requirement on the chip, and the
+sign-off configuration lists the points, generated from the routed layout.
 
-The static IR drop must stay within 3% of 0.63 V (18.9 mV) on each rail,
-counted from the feed points. That is the block's share. The drop in the
-chip's grid up to those points is the chip's part, and the two add. For the
-analysis each 128 x 64 macro counts 2.0 mW and each 256 x 64 macro 1.5 mW,
-and the logic takes the activity of the workload run. The sign-off adds this
-macro power on top of the macros' Liberty power rather than in its place.
+The static drop must stay within 3% per rail, counted from the feed points
+and judged at the typical corner, so 21 mV of 0.7 V. That is the block's
+share, and the chip's grid up to the feed points adds to it. For the analysis
+the specification assumes 2.0 mW for each 128x64 macro and 1.5 mW for each
+256x64 macro, and the logic takes the activity of the workload run. The
+sign-off cannot replace a macro's Liberty power, only add to it. It counts
+the buffer macros' Liberty power at the workload, about 5.3 mW each, and adds
+1.5 mW to each table macro.
 
-The grid does not meet the limit. Sign-off's IR check on the routed layout
-gave 13.4% on VDD and 18.1% on VSS (run r06), both worst at buffer macros.
-There are three reasons. The macros draw 83 mW of the 123 mW. No M6 strap
-crosses a macro column, so each macro hangs on one or two M7 straps. The
-logic alone, about 42 mW, already drops more than 3% when its feed points are
-40 um apart on these straps. With the macro power removed the same grid gives
-5.2% and 6.7% in OpenROAD's own IR analysis, and M7 at 32% of its tracks, over
-the ceiling, still gives 10.8% and 20.9%. We conclude that the limit cannot be
-met with the feed-point array and the strap ceiling as specified, and the IR
-drop is an open item. Denser feed points, or feed pads that span several
-straps, are needed from the chip.
+Three attempts worked the drop down (records r10 to r13). At first the
+buffer macros hung on one M7 strap of each net and drew half of each rail's
+current from a third of the die, and the drop was 10.6% and 8.8%. The macros
+then got two M7 straps of each net and M6 straps along their pins, the strap
+density moved into the macro block, and the SRAM clocks and the hold
+buffers were cut at their cause, which took the power from 110 to 87 mW. The
+final figures are in record r14: 5.95% on VDD and 5.44% on VSS at the
+sign-off's macro power, and 3.02% and 3.18% at the specification's, by our
+own check. The worst points at the specification's power lie on M1 rails
+that end at a macro halo beside an SRAM clock gate or buffer. The drop is an
+open item.
 
 Test
 ====
@@ -696,8 +729,8 @@ Test
 The tile has full scan with SDFHx1 flops. This cell has only a QN output, so
 each flop inverts and a chain's data alternates in polarity along it. There
 are 16 balanced core chains (``scan_in[15:0]`` to ``scan_out[15:0]``, 804 or
-805 flops each) and one ring chain (``scan_in[16]`` to ``scan_out[16]``, 213
-flops), so no chain crosses a clock domain (run r07). The chains are stitched
+805 flops each) and one ring chain (``scan_in[16]`` to ``scan_out[16]``, 215
+flops), so no chain crosses a clock domain (record r14). The chains are stitched
 by location after placement, and the RTL only carries the ports.
 
 The RTL ties ``scan_out`` low. The stitch stage drives each ``scan_out``
