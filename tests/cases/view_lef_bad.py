@@ -2,7 +2,8 @@
 """Copies the tile's LEF abstract with three faults: a bad input for the LEF view check.
 
 The outline loses 2.16 um of height, rx_valid[3] turns into an output, and the
-VDD strap nearest the die centre loses its pin shapes.
+VDD strap under the south-west bump (a VDD bump at x = 15.84 um) loses its pin
+shapes.
 """
 import re
 import sys
@@ -22,7 +23,7 @@ def main():
         print("no VDD pin in " + sys.argv[1])
         return 1
     rects = re.findall(r"RECT\s+(\S+) \S+ (\S+) \S+ ;", pin.group(0))
-    centres = sorted({(float(x0) + float(x1)) / 2 for x0, x1 in rects}, key=lambda x: abs(x - 105.84))
+    centres = sorted({(float(x0) + float(x1)) / 2 for x0, x1 in rects}, key=lambda x: abs(x - 15.84))
     removed = centres[0]
     kept = [line for line in pin.group(0).split("\n")
             if not (m := re.search(r"RECT\s+(\S+) \S+ (\S+) \S+ ;", line))
