@@ -79,8 +79,8 @@ The rails are tied to M7 by via stacks, and each M6 strap joins M7 where it
 crosses a strap of its own net. The core's M6 straps stop at the macro halos
 and the M7 straps run the full height of the die. Over each macro the M6
 straps lie on its M4 supply pins of the same net and reach them through the
-M5 straps and via arrays at 78 nm cut pitch. The straps take @@M6@@ of the M6
-tracks and @@M7@@ of the M7 tracks over the whole die (run r14), against the
+M5 straps and via arrays at 78 nm cut pitch. The straps take 29.8% of the M6
+tracks and 29.7% of the M7 tracks over the whole die (run r14), against the
 specification's ceiling of 30%.
 
 Feed points
@@ -114,7 +114,17 @@ points. The sign-off judges it at the typical corner, so the tile's share is
 21 mV of 0.7 V. The drop in the chip's grid up to the feed points adds to
 it, and the chip's budget must leave the tile its 3%.
 
-@@IR@@
+The tile does not meet its share. On the routed layout of run r14 the
+sign-off gives 5.95% (41.6 mV) on VDD and 5.44% (38.1 mV) on VSS, both
+worst at buffer macros. The sign-off counts each buffer macro's Liberty
+power at the workload, about 5.3 mW, where the specification assumes
+2.0 mW, and it can only add to that figure. With every macro at the
+specification's power (2.0 mW for each 128x64, 1.5 mW for each 256x64) and
+the rest at the workload's power, our own check (``make ir-check``) gives
+3.02% (21.1 mV) on VDD and 3.18% (22.2 mV) on VSS, worst on M1 rails that
+end at a macro halo beside an SRAM clock gate or buffer. The chip should
+plan for a drop of up to 6% inside the tile at the Liberty power of the
+macros, or about 3.2% at the specification's.
 
 Clocks
 ======
@@ -132,9 +142,9 @@ drive their inputs. ``ring_clk`` (10 ns, 100 MHz, asynchronous to
 ==============================  =============================  ==================
 Budget                          Limit                          Routed (run r14)
 ==============================  =============================  ==================
-``core_clk`` insertion delay    at most 350 ps, pin to         @@INS@@ at SS
+``core_clk`` insertion delay    at most 350 ps, pin to         301.5 ps at SS
                                 register and SRAM clock pins
-``core_clk`` skew               at most 80 ps                  @@SKEW@@ at SS
+``core_clk`` skew               at most 80 ps                  36.6 ps at SS
 setup uncertainty               3% of each period (27.3 ps
                                 core, 300 ps ring and shift)
 hold uncertainty                8 ps
@@ -215,7 +225,7 @@ Chains         Ports                                   Clock         Length
 =============  ======================================  ============  ==========
 16 core        ``scan_in[15:0]``, ``scan_out[15:0]``   ``core_clk``  804 or 805
                                                                      flops each
-1 ring         ``scan_in[16]``, ``scan_out[16]``       ``ring_clk``  213 flops
+1 ring         ``scan_in[16]``, ``scan_out[16]``       ``ring_clk``  215 flops
 =============  ======================================  ============  ==========
 
 The lengths come from the layout of run r14. Each
@@ -279,8 +289,8 @@ technology LEF, its pins are matched to the netlist's ports by name,
 direction, edge and layer, its size is the frozen outline, and every bump of
 the pattern above lands on a supply pin of its net. Each Liberty model is
 placed in a wrapper and compared port by port with flat routed timing at the
-same corner. Every arc lies within 3 ps (run r14: @@LIB@@), except hold on
-``tile_id``, where the model is 6 to 11 ps stricter than flat timing because
+same corner. Every arc lies within 3 ps (run r14: the worst other arc is 0.5 ps off), except hold on
+``tile_id``, where the model is up to 9.9 ps stricter than flat timing because
 the router's timer takes a faster arc through one cell whose two inputs
 share that net. ``tile_id`` is a static strap, and the stricter figure is
 safe. The netlist is proved equal to the RTL in functional mode.
@@ -295,20 +305,19 @@ branch, 43 ps after the mean clock arrival, behind only one or two buffers.
 Our constraints model each input with a ``BUFx4`` driver, which adds 30 ps at
 SS and 13 ps at FF, so hold repair saw them as met. The ECO stage now repairs
 hold on extracted wires, and on the views of run r14 the worst input hold
-without drivers is @@PORTHOLD@@. The chip must time its own drivers into the
-pins against a minimum input delay of 0 from the tile's mean clock arrival,
-which every port meets.
+without drivers is +4.0 ps at SS, -0.4 ps at TT and +0.5 ps at FF
+(``scan_in[8]``, into the first flop of core chain 8, and ``tx_credit[0]``
+at FF), before any driver delay. The constraints' ``BUFx4`` driver adds
+13 ps at FF and 30 ps at SS. The chip must time its own drivers into the
+pins against a minimum input delay of 0 from the tile's mean clock arrival.
+Any driver's own delay covers the 0.4 ps at TT, and sign-off times hold at
+SS and FF, where every port meets it without a driver.
 
 Open items
 ==========
 
-At this point the routed views and sign-off are not complete. The GDS,
-netlist, SPEF and LEF abstract are written by the layout flow, but none of
-them has passed sign-off yet, and the layout stage does not yet write the
-Liberty model. The whole sign-off of the frozen layout has not been recorded
-yet.
-
-The static IR drop misses the specification's 3% (13.4% on VDD and 18.1% on
-VSS, run r06), and the tile's grid cannot close it within the strap ceiling.
-It stays open until the chip provides denser feed points or pads that span
-several straps. The README and the run table give the state of each check.
+* The static IR drop misses the 3% share on both nets, at the sign-off's
+  macro power (5.95% and 5.44%) and narrowly at the specification's (3.02%
+  and 3.18%), as given under Power grid. The tile is not signed off.
+* The release verdict and every open item of the tile are listed in the
+  README, section Release 1.0.
