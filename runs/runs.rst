@@ -172,3 +172,23 @@ holds later runs within 2% of it.
      - 0 beyond stock classes (sign-off)
      - 15,591 (51%)
      - r13
+   * - r14
+     - SRAM clock gates (7a86761)
+     - clean checkout to GDS, views, whole sign-off with ``--record``
+     - +124.9 (sign-off)
+     - 0
+     - +8.0 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 15,647 (51%)
+     - r14
+   * - r15
+     - SRAM clock gates (7a86761)
+     - release sign-off on the r14 layout
+     - +124.9 (sign-off)
+     - 0
+     - +8.0 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 15,647 (51%)
+     - r15
