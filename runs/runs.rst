@@ -192,3 +192,13 @@ holds later runs within 2% of it.
      - 0 beyond stock classes (sign-off)
      - 15,647 (51%)
      - r15
+   * - r16
+     - SRAM clock gates (7a86761)
+     - whole sign-off with ``--record`` on the r14 layout
+     - +124.9 (sign-off)
+     - 0
+     - +8.0 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 15,647 (51%)
+     - r16
