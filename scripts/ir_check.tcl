@@ -53,10 +53,19 @@ if {[info exists ::env(IR_IDEAL_LAYERS)]} {
 }
 
 # instance power
+# master=MW replaces a macro's power from the table, master+=MW adds to it,
+# as the sign-off does with its macro figure.
 set overrides [dict create]
+set additions [dict create]
 foreach entry $macro_mw {
-  lassign [split $entry =] master mw
-  dict set overrides $master [expr {$mw / 1000.0}]
+  if {[regexp {^([^+=]+)\+=([0-9.eE+-]+)$} $entry -> master mw]} {
+    dict set additions $master [expr {$mw / 1000.0}]
+  } elseif {[regexp {^([^+=]+)=([0-9.eE+-]+)$} $entry -> master mw]} {
+    dict set overrides $master [expr {$mw / 1000.0}]
+  } else {
+    puts "FAIL: cannot read the macro power '$entry'"
+    exit 1
+  }
 }
 set powers [dict create]
 set channel [open $power_file]
@@ -84,6 +93,10 @@ foreach inst [$block getInsts] {
     set macro_total [expr {$macro_total + $watts}]
   } elseif {[dict exists $powers $name]} {
     set watts [dict get $powers $name]
+    if {[dict exists $additions $master]} {
+      set watts [expr {$watts + [dict get $additions $master]}]
+      set macro_total [expr {$macro_total + $watts}]
+    }
   } else {
     if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
       incr missing
