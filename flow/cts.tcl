@@ -179,8 +179,8 @@ foreach tap_net $tap_nets {
 puts "Ungated leaf nets: [llength $leaves]"
 
 # SRAM clock gates on the H-tree taps
-# Each gate is placed beside its SRAM clock pin and sized up to drive the
-# pin. The gates near each H-tree tap share one buffer fed from the tap, at
+# Each gate is placed beside its SRAM clock pin, just past the pin side's
+# keep-off, and sized up to drive the pin. The gates near each H-tree tap share one buffer fed from the tap, at
 # their centre. The SRAMs are then clocked somewhat ahead of the registers
 # that drive their inputs, which need 50 ps of hold, while their read data
 # has setup slack to spare.
@@ -191,7 +191,7 @@ dict for {gate entry} $sram_gates {
   set pin_x [expr {[$box xCenter] / double($dbu)}]
   set pin_y [expr {[$box yCenter] / double($dbu)}]
   set side [expr {[$macro_inst getOrient] eq "MY" ? 1.0 : -1.0}]
-  set gate_x [expr {$pin_x + $side * 2.0}]
+  set gate_x [expr {$pin_x + $side * ($macro_halo_x + $pin_side_keepoff + 1.0)}]
   set gate_inst [$block findInst $gate]
   replace_cell $gate $sram_gate_master
   $gate_inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($pin_y * $dbu)}]
@@ -239,22 +239,33 @@ foreach inst [$block getInsts] {
     lappend clock_cells $inst
   }
 }
+# The nearest midpoint is taken that keeps the cell off the pin-side zones.
+set zones [pin_side_zones]
 set moved 0
 foreach inst $clock_cells {
   set box [$inst getBBox]
   set centre [$box xCenter]
-  set best [lindex $midpoints 0]
-  foreach midpoint $midpoints {
-    if {abs($midpoint - $centre) < abs($best - $centre)} {
-      set best $midpoint
+  set best ""
+  foreach midpoint [lsort -command [list apply {{centre a b} {expr {abs($a - $centre) < abs($b - $centre) ? -1 : 1}}} $centre] $midpoints] {
+    set x [expr {[$core xMin] + round(($midpoint - [$box getDX] / 2 - [$core xMin]) / double($site)) * $site}]
+    set clear 1
+    foreach zone $zones {
+      lassign $zone x0 y0 x1 y1
+      if {$x + [$box getDX] > $x0 && $x < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set best $x
+      break
     }
   }
-  set x [expr {[$core xMin] + round(($best - [$box getDX] / 2 - [$core xMin]) / double($site)) * $site}]
-  $inst setLocation $x [$box yMin]
+  $inst setLocation $best [$box yMin]
   incr moved
 }
 puts "Clock buffers and SRAM clock gates centred between supply straps: $moved"
-detailed_placement
+legalize_clear_of_pin_sides
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -283,14 +294,14 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "Port buffers added: $port_buffers"
-detailed_placement
+legalize_clear_of_pin_sides
 
 # setup and hold at both corners
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $cts_hold_margin
-detailed_placement
+legalize_clear_of_pin_sides
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+legalize_clear_of_pin_sides
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -8,9 +8,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 strap positions
-# VSS comes first and the nets alternate. Each buffer macro column gets a
-# pair of VDD and VSS straps at a quarter and at three quarters of the macro
-# width, because the buffer macros draw about half the current of each rail.
+# Anchored straps come first: pairs over each buffer macro column, three in
+# the middle columns, and a narrow pair at every rail end that a stack must
+# tie. The regular straps fill the rest, VSS first, the nets alternating.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_box [$block getCoreArea]
@@ -24,40 +24,117 @@ foreach inst [macros_of $buffer_master] {
     lappend columns $column
   }
 }
-set m7_straps {}
-set half_strap [expr {$strap_width_m7 / 2.0}]
+set columns [lsort -real -index 0 $columns]
+
+# anchors: net, centre, width
+set anchors {}
 foreach column $columns {
   lassign $column left right
   set width [expr {$right - $left}]
-  foreach share {0.25 0.75} {
-    set centre [expr {$left + $share * $width}]
-    lappend m7_straps [list VDD [expr {$centre - $m7_pair_spacing / 2.0}]]
-    lappend m7_straps [list VSS [expr {$centre + $m7_pair_spacing / 2.0}]]
+  if {[lsearch -exact $buffer_columns_three_pairs [lsearch -exact $columns $column]] >= 0} {
+    for {set strap 0} {$strap < 6} {incr strap} {
+      lappend anchors [list [expr {$strap % 2 ? "VSS" : "VDD"}] [expr {$left + (2 * $strap + 1) * $width / 12.0}] $strap_width_m7]
+    }
+  } else {
+    foreach share {0.25 0.75} {
+      set centre [expr {$left + $share * $width}]
+      lappend anchors [list VDD [expr {$centre - $m7_pair_spacing / 2.0}] $strap_width_m7]
+      lappend anchors [list VSS [expr {$centre + $m7_pair_spacing / 2.0}] $strap_width_m7]
+    }
   }
 }
-set column_straps [llength $m7_straps]
 
+# Rail ends at the core's west and east edges and at each macro's back side,
+# the side without pins, where a back faces rows.
+set rail_ends [list [list $core_left 1] [list $core_right -1]]
+set halo_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend halo_boxes [list [expr {[$box xMin] / double($dbu) - $macro_halo_x}] [expr {[$box xMax] / double($dbu) + $macro_halo_x}] \
+      [expr {[$box yMin] / double($dbu) - $macro_halo_y}] [expr {[$box yMax] / double($dbu) + $macro_halo_y}]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend pins_x [[$iterm getBBox] xCenter]
+    }
+  }
+  set pins_east [expr {[tcl::mathop::+ {*}$pins_x] / double([llength $pins_x]) > [$box xCenter]}]
+  if {$pins_east} {
+    set end [list [expr {[$box xMin] / double($dbu) - $macro_halo_x}] -1]
+  } else {
+    set end [list [expr {[$box xMax] / double($dbu) + $macro_halo_x}] 1]
+  }
+  # a back that faces another macro's halo has no rows
+  set probe [expr {[lindex $end 0] + [lindex $end 1] * $rail_end_outer}]
+  set y [expr {[$box yCenter] / double($dbu)}]
+  set faces_rows 1
+  foreach other $halo_boxes {
+    lassign $other left right bottom top
+    if {$probe > $left && $probe < $right && $y > $bottom && $y < $top} {
+      set faces_rows 0
+    }
+  }
+  if {$faces_rows && [lsearch -exact $rail_ends $end] < 0} {
+    lappend rail_ends $end
+  }
+}
+foreach end $rail_ends {
+  lassign $end x direction
+  lappend anchors [list VSS [expr {$x + $direction * $rail_end_inner}] $rail_end_strap_width]
+  lappend anchors [list VDD [expr {$x + $direction * $rail_end_outer}] $rail_end_strap_width]
+}
+set anchored [llength $anchors]
+
+# regular straps
 # The buffer macros and the logic in their channels draw most of the
 # current, so the straps between the first and last column, widened by
-# $dense_margin, are closer than elsewhere.
-set dense_left [expr {[lindex [lindex [lsort -real -index 0 $columns] 0] 0] - $dense_margin}]
-set dense_right [expr {[lindex [lindex [lsort -real -index 1 $columns] end] 1] + $dense_margin}]
-set net VSS
-for {set x [expr {$core_left + $m7_first_offset}]} {$x + $half_strap < $core_right} {set x [expr {$x + $step}]} {
-  set step [expr {($x >= $dense_left && $x <= $dense_right ? $m7_dense_pitch : $strap_pitch_m7) / 2.0}]
-  set this_net $net
-  set net [expr {$net eq "VSS" ? "VDD" : "VSS"}]
+# $dense_margin, are closer than elsewhere, and those in the east strip,
+# where the drop is least, are further apart. The west strip, with the link
+# inputs and their clock gates, is dense too.
+set dense_left [expr {[lindex [lindex $columns 0] 0] - $m7_dense_west_margin}]
+set dense_right [expr {[lindex [lindex $columns end] 1] + $dense_margin}]
+# Each regular strap takes the net opposite to its west neighbour's, so that
+# the nets alternate across the anchors too. The first is VSS.
+set regular {}
+for {set x [expr {$core_left + $m7_first_offset}]} {$x + $strap_width_m7 / 2.0 < $core_right} {set x [expr {$x + $step}]} {
+  if {$x >= $dense_left && $x <= $dense_right} {
+    set pitch $m7_dense_pitch
+  } elseif {$x >= [lindex $m7_east_span 0] && $x <= [lindex $m7_east_span 1]} {
+    set pitch $m7_east_pitch
+  } else {
+    set pitch $strap_pitch_m7
+  }
+  set step [expr {$pitch / 2.0}]
   set clear 1
-  foreach strap [lrange $m7_straps 0 [expr {$column_straps - 1}]] {
-    if {abs($x - [lindex $strap 1]) < $strap_width_m7 + $m7_strap_gap} {
+  foreach anchor $anchors {
+    lassign $anchor anchor_net anchor_x anchor_width
+    if {abs($x - $anchor_x) < ($strap_width_m7 + $anchor_width) / 2.0 + $m7_strap_gap} {
       set clear 0
     }
   }
   if {$clear} {
-    lappend m7_straps [list $this_net $x]
+    lappend regular [list {} $x $strap_width_m7]
   }
 }
-puts "M7 straps: [llength $m7_straps], $column_straps of them over the buffer macro columns"
+set m7_straps {}
+set west_net VDD
+foreach strap [lsort -real -index 1 [concat $anchors $regular]] {
+  lassign $strap net x width
+  if {$net eq ""} {
+    set net [expr {$west_net eq "VSS" ? "VDD" : "VSS"}]
+  }
+  lappend m7_straps [list $net $x $width]
+  set west_net $net
+}
+puts "M7 straps: [llength $m7_straps], $anchored of them anchored ([llength $rail_ends] rail-end pairs)"
 
 # rails and M7 straps
 # V6 cuts at the default pitch break the deck's cut spacing, so every stack
@@ -65,8 +142,8 @@ puts "M7 straps: [llength $m7_straps], $column_straps of them over the buffer ma
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 foreach strap $m7_straps {
-  lassign $strap net x
-  add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -number_of_straps 1 \
+  lassign $strap net x width
+  add_pdn_stripe -grid core -layer M7 -width $width -pitch $strap_pitch_m7 -number_of_straps 1 \
     -offset [expr {$x - $core_left}] -nets $net -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $via_cut_pitch
@@ -76,7 +153,7 @@ add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $via_cut_pitch
 # them together, so that each pin is fed along its length and not only
 # where an M7 strap crosses it.
 define_pdn_grid -name macros -macro -voltage_domains CORE -grid_over_boundary \
-  -cells [list $buffer_master $table_master] -halo [list $macro_halo_x $macro_halo_y]
+  -cells [list $buffer_master $table_master] -halo [list $macro_halo_x $macro_grid_halo_y]
 add_pdn_stripe -grid macros -layer M6 -width $macro_strap_width_m6 -pitch $macro_strap_pitch_m6 \
   -offset $macro_first_vss_pin -spacing [expr {$macro_pin_pitch / 2.0 - $macro_strap_width_m6}] -starts_with GROUND
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width_m5 -pitch $macro_strap_pitch_m5 \
@@ -177,6 +254,83 @@ foreach row $strap_rows {
   incr strap_count
 }
 puts [format "M6 straps: %d, first VDD strap at %.3f um" $strap_count $first_vdd_rail]
+
+# pin escapes
+# The stacks on the rail ends beside a macro's pins would block the pins'
+# wires on M2 to M6, so they go. The rails there are fed along the rail
+# from the next stack, and a V6 stays where an M6 strap of its net meets
+# the M7 strap.
+set removed 0
+set escapes {}
+foreach zone [pin_side_zones] {
+  lassign $zone x0 y0 x1 y1 side
+  set clear [expr {round($pin_side_stack_clearance * $dbu)}]
+  lappend escapes [expr {$side eq "east" ? [list $x0 $y0 [expr {$x0 + $clear}] $y1] : [list [expr {$x1 - $clear}] $y0 $x1 $y1]}]
+}
+set v6 [[[ord::get_db] getTech] findLayer V6]
+set piece_margin [expr {round(0.3 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m6_straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box getDY] == 2 * $half_width} {
+        lappend m6_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      # the grid builder's short pieces of metal between the cuts of a stack
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] in {M2 M3 M4 M5 M6} && !([$box getTechLayer] eq $m6 && [$box getDY] == 2 * $half_width)} {
+          foreach escape $escapes {
+            lassign $escape left bottom right top
+            if {[$box xMin] >= $left - $piece_margin && [$box xMax] <= $right + $piece_margin
+                && [$box yMin] > $bottom && [$box yMax] < $top} {
+              odb::dbSBox_destroy $box
+              incr removed
+              break
+            }
+          }
+        }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] x y
+      set inside 0
+      foreach escape $escapes {
+        lassign $escape left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+      set keep 0
+      foreach via_box [$via getBoxes] {
+        if {[$via_box getTechLayer] eq $v6} {
+          foreach strap $m6_straps {
+            lassign $strap left bottom right top
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+              set keep 1
+            }
+          }
+        }
+      }
+      if {!$keep} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "Stack vias and pieces removed from pin escapes: $removed"
 
 # every supply joined
 check_power_grid -net VDD

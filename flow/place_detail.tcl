@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage 6_stitch
 
 # legal placement
-detailed_placement
+legalize_clear_of_pin_sides
 optimize_mirroring
 check_placement -verbose
 

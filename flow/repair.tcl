@@ -12,7 +12,7 @@ repair_design
 
 # setup at SS
 repair_timing -setup -setup_margin $setup_margin
-detailed_placement
+legalize_clear_of_pin_sides
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -19,7 +19,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $route_hold_margin
-detailed_placement
+legalize_clear_of_pin_sides
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/10_grt.congestion_after_repair.rpt
 global_connect

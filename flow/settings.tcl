@@ -66,26 +66,46 @@ set strap_pitch_m6 3.78
 set strap_width_m7 0.544
 set strap_pitch_m7 5.76
 set via_cut_pitch 0.078
-# Around the buffer macros, out to this margin, the M7 straps are 4.32 um
-# apart for each net against 5.76 um elsewhere. The M6 straps over the macro
-# rows may be closer too, but the straps over the macro pins take what is
-# left of the M6 budget, so both pitches are seven rows between the nets.
-# Each layer then takes just under 30% of its tracks over the die.
-set dense_margin 8.0
+# Around the buffer macros, out to this margin, and over the whole west
+# strip with the link inputs, the M7 straps are 4.32 um apart for each net
+# against 5.76 um elsewhere. The M6 straps over the macro rows may be closer
+# too, but the straps over the macro pins take what is left of the M6
+# budget, so both pitches are seven rows between the nets. Each layer then
+# takes just under 30% of its tracks over the die.
+set dense_margin 4.0
+set m7_dense_west_margin 30.0
 set m7_dense_pitch 4.32
 set m6_dense_pitch 3.78
-# The first strap is VSS, 1.08 um into the core. Over the buffer macros the
+# The regular straps start 1.08 um into the core. Over the buffer macros the
 # straps come in pairs, 1.44 um between the centres of VDD and VSS, and a
 # regular strap nearer than its width and 0.2 um to a pair strap is dropped.
 set m7_first_offset 1.08
 set m7_pair_spacing 1.44
 set m7_strap_gap 0.2
+# Buffer macro columns 1 and 2, counted from the west, draw the most and get
+# three pairs of straps, evenly spaced, in place of two.
+set buffer_columns_three_pairs {1 2}
+# Each rail end at a macro's back or at the core's west and east edge gets a
+# narrow pair of straps, so that a stack of each net lies within 1 um of it.
+# The inner strap's edge stays 0.156 um from the halo, over the deck's 0.072,
+# and the grid builder wants a strap's offset and width inside the core.
+set rail_end_strap_width 0.16
+set rail_end_inner 0.30
+set rail_end_outer 0.75
+# The east strip draws least and gives up M7 track share.
+set m7_east_span {170.0 184.0}
+set m7_east_pitch 11.52
 # Macro supply pins are M4 strips at 0.384 um, VSS first at the macro's edge.
 set macro_pin_pitch 0.768
 set macro_first_vss_pin 0.048
+# The macro grids reach over the halos in x, to the rail ends, and in y
+# half a row short of them: the rail on a halo's edge in y runs on past the
+# macro and keeps its stacks only outside a grid, while the rails inside
+# the halo end at it in x and must stay under the grid.
+set macro_grid_halo_y 0.945
 set macro_strap_width_m6 0.16
 set macro_strap_pitch_m6 1.536
-set macro_strap_width_m5 0.12
+set macro_strap_width_m5 0.312
 set macro_strap_pitch_m5 2.09
 # The deck wants 30 nm between V1 corners where neither cut has an M2 end
 # cap, and the router knows only the 18 nm of the LEF. Each grid V1 array is
@@ -124,6 +144,15 @@ set setup_margin 0
 # endpoints short after extraction, and the ECO stage repairs those.
 set cts_hold_margin 0
 set route_hold_margin 8
+
+# pin-side rail ends
+# A macro's pin side has no stack near the rail ends, which keeps the pin
+# escape open, so clock cells and cells of drive 8 or more stay off the last
+# 3 um of those rails. The flow clears 3.3 um to leave room for legalization.
+set pin_side_keepoff 3.3
+set high_drive_min 8
+# No M7 strap, and so no stack, within this distance of a pin-side rail end
+set pin_side_stack_clearance 1.2
 
 # clock tree
 set sram_gate_master ICGx5_ASAP7_75t_L
@@ -319,4 +348,107 @@ proc check_macros {} {
     error "$faults macro faults"
   }
   puts "Macros: [llength $boxes] fixed, inside the core, on the grid, apart"
+}
+
+# Rows beside each macro's pin side, out to the keep-off: x0 y0 x1 y1 in dbu
+# and the side of the macro that the pins face
+proc pin_side_zones {} {
+  global macro_halo_x macro_halo_y pin_side_keepoff
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set halo_x [expr {round($macro_halo_x * $dbu)}]
+  set halo_y [expr {round($macro_halo_y * $dbu)}]
+  set keepoff [expr {round($pin_side_keepoff * $dbu)}]
+  set zones {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pins_x {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend pins_x [[$iterm getBBox] xCenter]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$pins_x] / double([llength $pins_x])}]
+    if {$mean > [$box xCenter]} {
+      set side east
+      set x0 [expr {[$box xMax] + $halo_x}]
+      set x1 [expr {$x0 + $keepoff}]
+    } else {
+      set side west
+      set x1 [expr {[$box xMin] - $halo_x}]
+      set x0 [expr {$x1 - $keepoff}]
+    }
+    lappend zones [list $x0 [expr {[$box yMin] - $halo_y}] $x1 [expr {[$box yMax] + $halo_y}] $side]
+  }
+  return $zones
+}
+
+proc keeps_off_pin_sides {inst} {
+  global high_drive_min
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match clock_* [$inst getName]] || [string match clkbuf_* [$inst getName]]} {
+    return 1
+  }
+  if {[regexp {x([0-9]+)} $master -> drive] && $drive >= $high_drive_min} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Moves clock and high-drive cells out of the pin-side zones, away from the
+# macro, ahead of legalization. Locked cells stay.
+proc clear_pin_sides {} {
+  global site_width
+  set block [ord::get_db_block]
+  set zones [pin_side_zones]
+  set site [expr {round($site_width * [$block getDefUnits])}]
+  set origin [[$block getCoreArea] xMin]
+  set push [expr {round(1.0 * [$block getDefUnits])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || ![keeps_off_pin_sides $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach zone $zones {
+      lassign $zone x0 y0 x1 y1 side
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        # on the site grid, a little past the zone, since the legalizer
+        # then takes the nearest free site
+        if {$side eq "east"} {
+          set x [expr {$origin + int(ceil(($x1 + $push - $origin) / double($site))) * $site}]
+        } else {
+          set x [expr {$origin + int(floor(($x0 - $push - [$box getDX] - $origin) / double($site))) * $site}]
+        }
+        $inst setLocation $x [$box yMin]
+        incr moved
+        break
+      }
+    }
+  }
+  puts "Clock and high-drive cells moved off pin-side rail ends: $moved"
+  return $moved
+}
+
+# Legalization may push a moved cell back into a zone, so the two alternate
+# until nothing moves.
+proc legalize_clear_of_pin_sides {} {
+  for {set round 0} {$round < 4} {incr round} {
+    set moved [clear_pin_sides]
+    detailed_placement
+    if {$moved == 0} {
+      return
+    }
+  }
+  if {[clear_pin_sides] > 0} {
+    error "clock or high-drive cells remain on pin-side rail ends after legalization"
+  }
 }
