@@ -14,6 +14,8 @@ all: synth place
 
 include tools/synthesis.mk
 include tools/equivalence.mk
+include formal/equiv_points.mk
+include formal/formal.mk
 include tools/sim.mk
 include tools/layout.mk
 include tools/checks.mk
@@ -46,7 +48,7 @@ signoff-ci:
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_gpl.def -j 4 --out build/signoff/early
 
-ci: selftest signoff-ci synth reset-tree layout-ci scan-ci equiv signoff-early reset-x
+ci: selftest signoff-ci synth reset-tree layout-ci rail-ends-ci scan-ci equiv equiv-points-fails formal-mutants formal-mutants-fails signoff-early reset-x
 
 # Static IR drop with the specification's macro power (2.0 and 1.5 mW), at
 # the sign-off's feed points and with the sign-off's per-instance power of the
@@ -82,9 +84,88 @@ ir-check-fails: $(LAYOUT_DIR)/final.def
 		echo "ir_check rejected the grid fed at one point a net, as it must"; \
 	else cat $(IR_CHECK_DIR)/bad/ir_check.log | tail -n 5; exit 1; fi
 
+# The own analysis against the sign-off's, node by node: the own check with
+# the sign-off's instance power (each 256x64 macro at its Liberty power plus
+# 1.5 mW, as the sign-off counts it) against the sign-off's voltages of the
+# same layout, over the nodes that reach 14 mV at the specification's power.
+# The amount by which it reads low is added to the ir-check figure.
+IR_CORRELATE_DIR ?= build/checks/ir_correlate
+IR_SIGNOFF_DIR ?= build/signoff/mfe_tile/ir
+IR_SIGNOFF_MW ?= fakeram_256x64+=1.5
+
+.PHONY: ir-correlate ir-correlate-fails
+
+ir-correlate: $(LAYOUT_DIR)/final.def
+	mkdir -p $(IR_CORRELATE_DIR)
+	rm -f $(IR_CORRELATE_DIR)/*.voltage.csv
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/final.def --points $(IR_CORRELATE_DIR)/points.txt
+	$(IR_ENV) IR_MACRO_MW="$(IR_SIGNOFF_MW)" IR_POINTS=$(IR_CORRELATE_DIR)/points.txt IR_OUT=$(IR_CORRELATE_DIR) \
+		openroad -no_init -threads 4 -exit scripts/ir_check.tcl > $(IR_CORRELATE_DIR)/ir_check.log 2>&1; \
+		grep -E '^(PASS|FAIL|Power|Note)' $(IR_CORRELATE_DIR)/ir_check.log
+	python3 scripts/ir_correlate.py --signoff $(IR_SIGNOFF_DIR) --own $(IR_CORRELATE_DIR) --spec $(IR_CHECK_DIR) \
+		--out $(IR_CORRELATE_DIR)/amount.txt | tee $(IR_CORRELATE_DIR)/correlate.log
+
+# The comparison must fail on an own analysis that reads M7 as ideal.
+ir-correlate-fails: $(LAYOUT_DIR)/final.def
+	mkdir -p $(IR_CORRELATE_DIR)/bad
+	rm -f $(IR_CORRELATE_DIR)/bad/*.voltage.csv
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/final.def --points $(IR_CORRELATE_DIR)/bad/points.txt
+	$(IR_ENV) IR_MACRO_MW="$(IR_SIGNOFF_MW)" IR_IDEAL_LAYERS=M7 IR_POINTS=$(IR_CORRELATE_DIR)/bad/points.txt \
+		IR_OUT=$(IR_CORRELATE_DIR)/bad openroad -no_init -threads 4 -exit scripts/ir_check.tcl \
+		> $(IR_CORRELATE_DIR)/bad/ir_check.log 2>&1; test -s $(IR_CORRELATE_DIR)/bad/VSS.voltage.csv
+	@if python3 scripts/ir_correlate.py --signoff $(IR_SIGNOFF_DIR) --own $(IR_CORRELATE_DIR)/bad --spec $(IR_CHECK_DIR) \
+		> $(IR_CORRELATE_DIR)/bad/correlate.log; then \
+		echo "ir-correlate passed an analysis with ideal M7"; exit 1; \
+	elif grep -q '^FAIL worst VDD' $(IR_CORRELATE_DIR)/bad/correlate.log && grep -q '^FAIL worst VSS' $(IR_CORRELATE_DIR)/bad/correlate.log; then \
+		echo "ir-correlate rejected the analysis with ideal M7, as it must"; \
+	else tail -n 5 $(IR_CORRELATE_DIR)/bad/correlate.log; exit 1; fi
+
+# M1 rail ends: a stack of the rail's net within 1 um of each end at a macro's
+# back and at the core's west and east edges, none at a pin side, no clock or
+# high-drive cell on the last 3 um of a pin-side rail, and no rail longer
+# than 12 um between stacks. A layout without a clock tree is checked for the
+# stacks alone.
+RAIL_END_DEF ?= $(LAYOUT_DIR)/final.def
+RAIL_END_OPTIONS ?=
+RAIL_END_DIR ?= build/checks/rail_ends
+RAIL_END_LEFS = --tech-lef build/tech/tech7.lef \
+	--cell-lef $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	--cell-lef $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	--macro-lef $(LAYOUT_PLATFORM)/lef/fakeregfile_128x64.lef \
+	--macro-lef $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef
+
+.PHONY: rail-ends rail-ends-fails rail-ends-ci
+
+rail-ends:
+	python3 scripts/check_rail_ends.py $(RAIL_END_OPTIONS) $(RAIL_END_LEFS) $(RAIL_END_DEF)
+
+# A copy without one back-side stack, and with a clock gate moved onto a pin
+# side, must fail for exactly those faults beside any the layout has.
+rail-ends-fails:
+	mkdir -p $(RAIL_END_DIR)
+	python3 tests/cases/rail_end_bad.py $(if $(RAIL_END_OPTIONS),--stack-only) $(RAIL_END_LEFS) \
+		$(RAIL_END_DEF) $(RAIL_END_DIR)/bad.def > $(RAIL_END_DIR)/bad.expect
+	-python3 scripts/check_rail_ends.py --all $(RAIL_END_OPTIONS) $(RAIL_END_LEFS) $(RAIL_END_DEF) > $(RAIL_END_DIR)/good.log
+	@if python3 scripts/check_rail_ends.py --all $(RAIL_END_OPTIONS) $(RAIL_END_LEFS) $(RAIL_END_DIR)/bad.def \
+		> $(RAIL_END_DIR)/bad.log; then echo "check_rail_ends passed a broken layout"; exit 1; fi
+	@good=$$(sed -n 's/^rail-ends FAIL: //p' $(RAIL_END_DIR)/good.log); \
+	bad=$$(sed -n 's/^rail-ends FAIL: //p' $(RAIL_END_DIR)/bad.log); \
+	faults=$$(grep -c . $(RAIL_END_DIR)/bad.expect); \
+	named=$$(grep -cFf $(RAIL_END_DIR)/bad.expect $(RAIL_END_DIR)/bad.log); \
+	if [ "$$faults" -ge 1 ] && [ "$$bad" = "$$(( $${good:-0} + faults ))" ] && [ "$$named" = "$$faults" ] \
+		&& ! grep -q '^FAIL input' $(RAIL_END_DIR)/bad.log; then \
+		echo "check_rail_ends rejected the broken layout for its $$faults faults, as it must"; \
+	else echo "check_rail_ends rejected the broken layout, but not for its faults ($$good before, $$bad after, $$named of $$faults named)"; \
+		exit 1; fi
+
+# CI's layout stops before the clock tree.
+rail-ends-ci: $(LAYOUT_DIR)/7_dpl.odb
+	$(MAKE) --no-print-directory rail-ends rail-ends-fails RAIL_END_DEF=$(LAYOUT_DIR)/7_dpl.def RAIL_END_OPTIONS=--rule1-only
+
 # The targets that the sign-off command does not measure, on the final layout
 own-checks: layout-checks scan-sim
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def
+	$(MAKE) --no-print-directory rail-ends
 	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_DIR=build/checks/reset_x_final
@@ -93,11 +174,13 @@ own-checks: layout-checks scan-sim
 # From a clean checkout to GDS and views, then the sign-off, recorded in
 # runs/signoff.csv, the own checks and the view checks. The feed points are
 # written again from the new layout, and the file is unchanged when the
-# layout is. The own IR check at the specification's macro power runs last
-# and may fail: its VSS drop is an open item (README).
+# layout is. The own IR check at the specification's macro power and its
+# correlation with the sign-off's analysis run last, on the sign-off's
+# power table and voltages.
 signoff: tech synth gds views
 	$(MAKE) --no-print-directory power-sources
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory layout-checks-fail ir-check-fails views-check views-check-fails
-	-$(MAKE) --no-print-directory ir-check
+	$(MAKE) --no-print-directory layout-checks-fail rail-ends-fails ir-check-fails views-check views-check-fails
+	$(MAKE) --no-print-directory ir-check
+	$(MAKE) --no-print-directory ir-correlate ir-correlate-fails
