@@ -149,13 +149,32 @@ foreach net_name {VDD VSS} {
       odb::dbBPin_destroy $pin
     }
   }
+  # A point on a strap narrower than the pin is clipped to the strap, as
+  # the sign-off clips its sources; a pin that overhangs reads low.
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend straps [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   set port [lindex [$net getBTerms] 0]
   set pin [odb::dbBPin_create $port]
   foreach point [dict get $points $net_name] {
     lassign $point layer x y
     set cx [expr {round($x * $dbu)}]
     set cy [expr {round($y * $dbu)}]
-    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+    set left [expr {$cx - $half}]
+    set right [expr {$cx + $half}]
+    foreach strap $straps {
+      lassign $strap strap_layer x0 y0 x1 y1
+      if {$strap_layer eq $layer && $cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+        set left [expr {max($left, $x0)}]
+        set right [expr {min($right, $x1)}]
+      }
+    }
+    odb::dbBox_create $pin [$tech findLayer $layer] $left [expr {$cy - $half}] $right [expr {$cy + $half}]
   }
   $pin setPlacementStatus FIRM
 }
