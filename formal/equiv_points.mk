@@ -36,7 +36,8 @@ equiv-points: $(POINTS_NETLIST)
 	  echo "equiv-points: PASS"
 
 # The proof must fail, as undecided, when the conflict limit is cut to the
-# 3000 at which the counters' cones were left open before.
+# 3000 at which the counters' cones were left open before, and as differing
+# on a netlist whose two first error-count flops have their D inputs swapped.
 equiv-points-fails: equiv-points
 	! python3 formal/equiv_points/prove.py --rtl $(POINTS_DIR)/rtl.json --netlist $(POINTS_DIR)/netlist.json \
 		--prefix $(POINTS_PREFIX) --const scan_en=0 --conflicts 3000 --wall $(POINTS_WALL_S) \
@@ -44,3 +45,13 @@ equiv-points-fails: equiv-points
 	grep -q '^  undecided: u_regs.error_count\[[45]\]' $(POINTS_DIR)/limited.txt
 	! grep -q 'differs\|unpaired' $(POINTS_DIR)/limited.txt
 	@echo "equiv-points-fails: the limited run failed as undecided"
+	python3 tests/cases/equiv_points_bad.py $(POINTS_NETLIST) $(POINTS_DIR)/swapped.v > $(POINTS_DIR)/swapped.expect
+	$(POINTS_ENV) POINTS_SIDE=netlist POINTS_FILES="$(POINTS_DIR)/swapped.v" POINTS_OUT=$(POINTS_DIR)/swapped.json \
+		timeout $(POINTS_WALL_S) yosys -q -l $(POINTS_DIR)/swapped.log -c formal/equiv_points/cut.tcl
+	! python3 formal/equiv_points/prove.py --rtl $(POINTS_DIR)/rtl.json --netlist $(POINTS_DIR)/swapped.json \
+		--prefix $(POINTS_PREFIX) --const scan_en=0 --conflicts $(POINTS_CONFLICTS) --wall $(POINTS_WALL_S) \
+		--out $(POINTS_DIR)/swapped > $(POINTS_DIR)/swapped.txt
+	@for name in $$(cat $(POINTS_DIR)/swapped.expect); do \
+		grep -qF "  differs: $$name" $(POINTS_DIR)/swapped.txt || { echo "$$name not found to differ"; exit 1; }; done; \
+	[ "$$(grep -c '^  differs:' $(POINTS_DIR)/swapped.txt)" = 2 ] || { echo "not exactly the two swapped flops differ"; exit 1; }
+	@echo "equiv-points-fails: the swapped netlist failed on exactly its two flops"
