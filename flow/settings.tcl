@@ -105,8 +105,8 @@ set macro_first_vss_pin 0.048
 set macro_grid_halo_y 0.945
 set macro_strap_width_m6 0.16
 set macro_strap_pitch_m6 1.536
-set macro_strap_width_m5 0.312
-set macro_strap_pitch_m5 2.09
+set macro_strap_width_m5 0.12
+set macro_strap_pitch_m5 1.045
 # The deck wants 30 nm between V1 corners where neither cut has an M2 end
 # cap, and the router knows only the 18 nm of the LEF. Each grid V1 array is
 # kept free of signal cuts for this much around it during detailed routing.
