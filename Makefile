@@ -162,6 +162,39 @@ rail-ends-fails:
 rail-ends-ci: $(LAYOUT_DIR)/7_dpl.odb
 	$(MAKE) --no-print-directory rail-ends rail-ends-fails RAIL_END_DEF=$(LAYOUT_DIR)/7_dpl.def RAIL_END_OPTIONS=--rule1-only
 
+# The kit's DRC deck on windows along every macro halo edge and the core's
+# west and east edges, where the sign-off's sampled deck may not look. A
+# window class fails on a rule that the same windows of a reference layout
+# never break, such as release 1.0 rebuilt from its commit into a folder of
+# its own: DRC_WINDOWS_REFERENCE=DIR with final.def and final.gds.
+DRC_WINDOWS_DIR ?= build/drcwin
+DRC_WINDOWS = python3 scripts/drc_windows.py --out $(DRC_WINDOWS_DIR) \
+	--reference-def $(DRC_WINDOWS_REFERENCE)/final.def --reference-gds $(DRC_WINDOWS_REFERENCE)/final.gds
+
+.PHONY: drc-windows drc-windows-fails
+
+drc-windows:
+	@test -n "$(DRC_WINDOWS_REFERENCE)" || { echo "drc-windows: give DRC_WINDOWS_REFERENCE"; exit 1; }
+	$(DRC_WINDOWS) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+
+# An M5 piece 0.02 um from a rail-end stack pad at one macro back must fail
+# for M5.S.1 at that place, and for nothing else in its window.
+drc-windows-fails:
+	@test -n "$(DRC_WINDOWS_REFERENCE)" || { echo "drc-windows-fails: give DRC_WINDOWS_REFERENCE"; exit 1; }
+	mkdir -p $(DRC_WINDOWS_DIR)/bad
+	python3 tests/cases/drc_window_bad.py $(LAYOUT_DIR)/final.gds $(DRC_WINDOWS_DIR)/bad/bad.gds > $(DRC_WINDOWS_DIR)/bad/bad.expect
+	@window=$$(sed -n 's/^window //p' $(DRC_WINDOWS_DIR)/bad/bad.expect); \
+	rule=$$(sed -n 's/^rule //p' $(DRC_WINDOWS_DIR)/bad/bad.expect); \
+	marker=$$(sed -n 's/^marker //p' $(DRC_WINDOWS_DIR)/bad/bad.expect); \
+	if $(DRC_WINDOWS) $(LAYOUT_DIR)/final.def $(DRC_WINDOWS_DIR)/bad/bad.gds --windows "$$window" \
+		--report $(DRC_WINDOWS_DIR)/bad/report.txt > $(DRC_WINDOWS_DIR)/bad/check.log; then \
+		echo "drc_windows passed a broken layout"; exit 1; \
+	elif [ "$$(grep -c '^FAIL' $(DRC_WINDOWS_DIR)/bad/check.log)" = 1 ] \
+		&& grep -q "^FAIL back side: $$rule " $(DRC_WINDOWS_DIR)/bad/check.log \
+		&& grep -qF "$$marker" $(DRC_WINDOWS_DIR)/bad/check.log; then \
+		echo "drc_windows rejected the M5 piece at $$marker, as it must"; \
+	else tail -n 5 $(DRC_WINDOWS_DIR)/bad/check.log; exit 1; fi
+
 # The targets that the sign-off command does not measure, on the final layout
 own-checks: layout-checks scan-sim
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def
