@@ -202,3 +202,73 @@ holds later runs within 2% of it.
      - 0 beyond stock classes (sign-off)
      - 15,647 (51%)
      - r16
+   * - r17
+     - SRAM clock gates (7a86761)
+     - own IR analysis against the sign-off's, on the r14 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,647 (51%)
+     - r17
+   * - r18-1
+     - SRAM clock gates (7a86761)
+     - GDS, power and IR (release 1.1 attempt 1)
+     - +115.3 (flow)
+     - 0
+     - +7.1 at FF (flow)
+     - 0
+     - 0 (router)
+     - 15,640 (51%)
+     - r18
+   * - r18-2
+     - SRAM clock gates (7a86761)
+     - GDS, power and IR (release 1.1 attempt 2)
+     - +110.2 (flow)
+     - 0
+     - +7.2 at FF (flow)
+     - 0
+     - 0 (router)
+     - 15,635 (51%)
+     - r18
+   * - r18-3
+     - SRAM clock gates (7a86761)
+     - GDS, power and IR (release 1.1 attempt 3)
+     - +111.4 (flow)
+     - 0
+     - +6.9 at FF (flow)
+     - 0
+     - 0 (router)
+     - 15,654 (51%)
+     - r18
+   * - r18-4
+     - SRAM clock gates (7a86761)
+     - GDS, power and IR (release 1.1 attempt 4)
+     - +102.6 (flow)
+     - 0
+     - +7.7 at FF (flow)
+     - 0
+     - 0 (router)
+     - 15,634 (51%)
+     - r18
+   * - r18-5, r19
+     - SRAM clock gates (7a86761)
+     - clean checkout to GDS, views, whole sign-off with ``--record`` (release 1.1)
+     - +108.6 (sign-off)
+     - 0
+     - +2.0 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 15,629 (51%)
+     - r18, r19
+   * - r20
+     - SRAM clock gates (7a86761)
+     - release sign-off on the r19 layout
+     - +108.6 (sign-off)
+     - 0
+     - +2.0 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 15,629 (51%)
+     - r20
