@@ -16,7 +16,8 @@ already avoided, and it now has a test of its own.
 The power plan was reviewed again when the feed model changed, and P1 to
 P5 come from that review. They are covered by the IR attempts of runs r10
 to r13 and by the integration notes. C1 to C3 were found during the closure
-work on the final layout.
+work on the release 1.0 layout. I1 to I5 come from the review of that
+layout's drop for release 1.1, and C4 was found while working on them.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +276,75 @@ work on the final layout.
        At the specification's power the drop still misses 3% there, by
        0.02% on VDD and 0.18% on VSS, and stays open.
      - ``make ir-check``, record r14.
+   * - I1
+     - high
+     - Tying only the rail ends left buffer macro 2's terminal at about
+       20.5 mV on VDD and the north buffer row and its channels at 16 to
+       19 mV, so VDD would miss the 2.85% aim with every rail end fixed.
+     - Buffer columns 1 and 2 get three pairs of M7 straps in place of two,
+       the macro grids' M5 straps come twice as often, the west strip gets the
+       dense strap pitch, and the east strip from 170 to 184 um gives up
+       every other strap, so both layers stay under 30%. At the
+       specification's power the worst VDD node is 19.9 mV (2.84%).
+     - ``make ir-check`` maps and figures of each attempt, record r18.
+   * - I2
+     - high
+     - A strap beside a halo is no stack on the rail end: buffer column 1
+       had VSS straps 0.29 um from its west halo and on its east halo edge,
+       and its rails still rose to 21.2 mV at the halo, fed from the next
+       strap 4.3 to 4.6 um away.
+     - A narrow pair of M7 straps (0.16 um, VSS 0.30 um and VDD 0.75 um
+       outside the halo) at every macro back puts a stack of each net within
+       1 um of every rail end there, 0.22 um clear of the halo.
+     - ``make rail-ends`` (rule 1) in CI on the placed layout and in
+       ``make own-checks`` on the final one, ``make rail-ends-fails``;
+       the kit's DRC deck on every macro edge (``make drc-windows``).
+   * - I3
+     - high
+     - Both worst points lay on pin sides (VSS at buffer 5's clock pins
+       under its SRAM clock gates, VDD at table 0's pins). Stacks of both
+       nets within 1 um of a buffer's pin edge, with its 210 M4 pins at
+       0.144 um pitch, would pad M2 to M6 every 0.27 um across the escape.
+     - Stacks within 1.2 um of a pin-side rail end are removed after the
+       grid is built. Clock buffers, clock gates and cells of drive 8 or
+       more are moved off the last 3.3 um of each pin-side rail before every
+       legalization, and the SRAM clock gates are placed just past that,
+       centred between a VDD and a VSS strap.
+     - ``make rail-ends`` (rules 2 and 3), router violations and the
+       sign-off's ``routing``, ``make ir-check``, the own clock report
+       (record r19).
+   * - I4
+     - medium
+     - The rail ends at the core's west and east edges were 4.0 and 4.7 um
+       from a stack of their net and read about 19.6 mV, midway between edge
+       bumps that feed each net every 80 um in y.
+     - The core's west and east edges get the same narrow pair of straps as
+       a macro back.
+     - ``make rail-ends`` (rule 1); ``make ir-check``, record r18.
+   * - I5
+     - high
+     - A correlation at the sign-off's power, where the worst points are
+       macro terminals at 38 to 42 mV, tolerates about 2 mV of error, while
+       the aim leaves about 1 mV below 21 mV; and the own analysis took its
+       resistances from the RC file, which the sign-off does not read.
+     - ``make ir-correlate`` compares the two analyses' node voltages over
+       every node that reaches 14 mV at the specification's power, on the
+       same layout, feed points and power, and adds the largest amount by
+       which the own analysis reads low to its figure. The resistances agree
+       (record r17). A feed pin on a strap narrower than itself read up to
+       1.02 mV low, so pins are clipped to their strap and feed points land
+       on full-width straps. ``make signoff`` stops on a failure of either
+       check.
+     - ``make ir-correlate`` and ``make ir-correlate-fails``, records r17,
+       r18 and r19.
+   * - C4
+     - high
+     - The rail on the edge of a macro halo in y lay under the macro's power
+       grid, which suppressed its stacks along the macro's whole width. In
+       release 1.0, 11 such rails ran 16.8 to 42.7 um without a stack, and
+       in one attempt a leaf clock buffer on the rail under table 3 read
+       22.5 mV.
+     - The macro grids stop half a row short of the halo in y, so that rail
+       keeps its stacks and the rails inside the halo stay under the grid.
+     - ``make rail-ends`` (rule 4: no rail longer than 12 um between
+       stacks), record r18.

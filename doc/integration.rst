@@ -48,7 +48,7 @@ south  M5     38     ``core_clk`` at x = 3.18 um and ``core_rst_n`` at
 
 No pin is on M6 or M7. The power straps on those layers run to the die edge
 and would shut pins in, and the chip connects to them as described below. The
-pin positions are those of the routed layout of run r14. ``tile_id`` is a static
+pin positions are those of the routed layouts of runs r14 and r19, which are the same. ``tile_id`` is a static
 strap that the chip ties to the tile's number on the ring.
 
 Power grid
@@ -63,24 +63,38 @@ Layer  Width     Pitch                                      Direction
 M1     0.018 um  every row (0.27 um), on the cell rails     horizontal
 M6     0.288 um  3.78 um per net (VDD and VSS 1.89 um       horizontal
                  apart), centred on rails of its own net
-M7     0.544 um  4.32 um per net from x = 24.2 to 128.9 um  vertical
-                 (the buffer macro block), 5.76 um per net
-                 elsewhere, VSS first at 1.08 um inside the
-                 core, and a VDD and VSS pair 1.44 um apart
-                 at a quarter and three quarters of each
-                 buffer macro column
+M7     0.544 um  4.32 um per net from the core's west edge  vertical
+                 to 4 um past the last buffer macro column,
+                 11.52 um per net from x = 170 to 184 um,
+                 5.76 um per net elsewhere, the nets
+                 alternating; over each buffer macro column
+                 a VDD and VSS pair 1.44 um apart at a
+                 quarter and three quarters of its width,
+                 and over columns 1 and 2 three pairs
+                 evenly spaced instead
+M7     0.16 um   a VSS and a VDD strap 0.30 and 0.75 um     vertical
+                 outside each macro's back halo and inside
+                 the core's west and east edges
 M6     0.16 um   over every other M4 supply pin of a macro  horizontal
                  (1.536 um per net), macros only
-M5     0.12 um   2.09 um per net, macros only, tying the    vertical
+M5     0.12 um   1.045 um per net, macros only, tying the   vertical
                  M4 pins to the M6 straps
 =====  ========  =========================================  ==================
 
-The rails are tied to M7 by via stacks, and each M6 strap joins M7 where it
-crosses a strap of its own net. The core's M6 straps stop at the macro halos
-and the M7 straps run the full height of the die. Over each macro the M6
-straps lie on its M4 supply pins of the same net and reach them through the
-M5 straps and via arrays at 78 nm cut pitch. The straps take 29.8% of the M6
-tracks and 29.7% of the M7 tracks over the whole die (run r14), against the
+The rails are tied to M7 by via stacks wherever an M7 strap of their net
+crosses them, and each M6 strap joins M7 where it crosses a strap of its own
+net. Every rail end at a macro's back (the side without pins) and at the
+core's west and east edges has a stack of its net within 1 um. On a
+macro's pin side the stacks within 1.2 um of the halo are left out, so that
+the pins' wires can leave on M2 to M6, and no clock buffer, clock gate or
+cell of drive 8 or more sits on the last 3 um of those rails. No rail runs
+more than 12 um between stacks of its net (``make rail-ends`` checks all
+four rules). The core's M6 straps stop at the macro halos and the M7 straps
+run the full height of the die. Over each macro the M6 straps lie on its M4
+supply pins of the same net and reach them through the M5 straps and via
+arrays at 78 nm cut pitch; the macro grids reach over the halo in x and
+stop half a row short of it in y. The straps take 29.9% of the M6 tracks
+and 29.9% of the M7 tracks over the whole die (run r19), against the
 specification's ceiling of 30%.
 
 Feed points
@@ -95,14 +109,16 @@ requirement on the chip, because the IR analysis of the tile assumes it.
 * The nets alternate along each row and from row to row. The bump at
   (15.84, 16.14) is VDD, and a bump is VDD where i + j is even. Each net has
   20 bumps, one for every 1,600 um2.
-* Each bump feeds its net at one point on the centre line of the nearest M7
-  strap of that net, at the bump's y. The seven-metal stack has no layer
+* Each bump feeds its net at one point on the centre line of the nearest
+  full-width (0.544 um) M7 strap of that net, at the bump's y. The narrow
+  straps at the rail ends are not fed. The seven-metal stack has no layer
   above M7 on which a wider pad could join several straps, and a pad wider
   than 2.3 um on M7 would short the two nets.
 
 The exact points are generated from the routed layout by
 ``scripts/power_sources.py`` and listed in the sign-off configuration
-(``signoff/mfe_tile.toml``, table ``[power]``, key ``sources``). They are
+(``signoff/mfe_tile.toml``, table ``[power]``, key ``sources``). They moved
+with the straps in release 1.1; the bump pattern did not change. They are
 also the supply pins of the LEF abstract, whose VDD and VSS pins are the
 whole M7 straps.
 
@@ -114,17 +130,19 @@ points. The sign-off judges it at the typical corner, so the tile's share is
 21 mV of 0.7 V. The drop in the chip's grid up to the feed points adds to
 it, and the chip's budget must leave the tile its 3%.
 
-The tile does not meet its share. On the routed layout of run r14 the
-sign-off gives 5.95% (41.6 mV) on VDD and 5.44% (38.1 mV) on VSS, both
-worst at buffer macros. The sign-off counts each buffer macro's Liberty
-power at the workload, about 5.3 mW, where the specification assumes
-2.0 mW, and it can only add to that figure. With every macro at the
-specification's power (2.0 mW for each 128x64, 1.5 mW for each 256x64) and
-the rest at the workload's power, our own check (``make ir-check``) gives
-3.02% (21.1 mV) on VDD and 3.18% (22.2 mV) on VSS, worst on M1 rails that
-end at a macro halo beside an SRAM clock gate or buffer. The chip should
-plan for a drop of up to 6% inside the tile at the Liberty power of the
-macros, or about 3.2% at the specification's.
+The sign-off counts each buffer macro's Liberty power at the workload,
+about 5.3 mW, where the specification assumes 2.0 mW, and it can only add to
+that figure. On the routed layout of run r19 it gives 5.41% (37.9 mV) on
+VDD and 4.53% (31.7 mV) on VSS, both at buffer macros. With every macro at
+the specification's power (2.0 mW for each 128x64, 1.5 mW for each 256x64)
+and the rest at the workload's power, our own check (``make ir-check``)
+gives 2.84% (19.9 mV) on VDD, at buffer macro 1's terminal, and 2.50%
+(17.5 mV) on VSS, at a pin-side rail end of buffer column 0. The same
+analysis at the sign-off's power reads at most 0.013 mV less than the
+sign-off at any node above 14 mV (``make ir-correlate``, records r17 and
+r19). So the tile meets its share at the
+specification's power, and the chip should plan for about 5.5% inside the
+tile if the macros draw their Liberty power.
 
 Clocks
 ======
@@ -140,11 +158,11 @@ drive their inputs. ``ring_clk`` (10 ns, 100 MHz, asynchronous to
 ``core_clk``) enters on the north edge and has a small tree of its own.
 
 ==============================  =============================  ==================
-Budget                          Limit                          Routed (run r14)
+Budget                          Limit                          Routed (run r19)
 ==============================  =============================  ==================
-``core_clk`` insertion delay    at most 350 ps, pin to         301.5 ps at SS
+``core_clk`` insertion delay    at most 350 ps, pin to         304.6 ps at SS
                                 register and SRAM clock pins
-``core_clk`` skew               at most 80 ps                  36.6 ps at SS
+``core_clk`` skew               at most 80 ps                  42.2 ps at SS
 setup uncertainty               3% of each period (27.3 ps
                                 core, 300 ps ring and shift)
 hold uncertainty                8 ps
@@ -228,7 +246,7 @@ Chains         Ports                                   Clock         Length
 1 ring         ``scan_in[16]``, ``scan_out[16]``       ``ring_clk``  215 flops
 =============  ======================================  ============  ==========
 
-The lengths come from the layout of run r14. Each
+The lengths come from the layouts of runs r14 and r19. Each
 ``scan_out`` passes an AND gate with ``scan_en``, so it is low in functional
 mode. Shift runs at 100 MHz on both
 clocks in mode ``shift``, with ``scan_en`` high and ``test_mode`` high.
@@ -289,7 +307,7 @@ technology LEF, its pins are matched to the netlist's ports by name,
 direction, edge and layer, its size is the frozen outline, and every bump of
 the pattern above lands on a supply pin of its net. Each Liberty model is
 placed in a wrapper and compared port by port with flat routed timing at the
-same corner. Every arc lies within 3 ps (run r14: the worst other arc is 0.5 ps off), except hold on
+same corner. Every arc lies within 3 ps (run r19: the worst other arc is 0.5 ps off), except hold on
 ``tile_id``, where the model is up to 9.9 ps stricter than flat timing because
 the router's timer takes a faster arc through one cell whose two inputs
 share that net. ``tile_id`` is a static strap, and the stricter figure is
@@ -304,20 +322,23 @@ end on the scan input of the first flop of a chain on a late, clock-gated
 branch, 43 ps after the mean clock arrival, behind only one or two buffers.
 Our constraints model each input with a ``BUFx4`` driver, which adds 30 ps at
 SS and 13 ps at FF, so hold repair saw them as met. The ECO stage now repairs
-hold on extracted wires, and on the views of run r14 the worst input hold
-without drivers is +4.0 ps at SS, -0.4 ps at TT and +0.5 ps at FF
-(``scan_in[8]``, into the first flop of core chain 8, and ``tx_credit[0]``
+hold on extracted wires, and on the views of run r19 the worst input hold
+without drivers is +0.3 ps at SS, -4.9 ps at TT and -0.3 ps at FF
+(``scan_in[9]``, into the first flop of core chain 9, and ``rx_sop[11]``
 at FF), before any driver delay. The constraints' ``BUFx4`` driver adds
-13 ps at FF and 30 ps at SS. The chip must time its own drivers into the
-pins against a minimum input delay of 0 from the tile's mean clock arrival.
-Any driver's own delay covers the 0.4 ps at TT, and sign-off times hold at
-SS and FF, where every port meets it without a driver.
+13 ps at FF and 30 ps at SS, and with it the sign-off meets hold at every
+corner (worst +2.0 ps at FF, at ``rx_valid[10]``). The chip must time its
+own drivers into the pins against a minimum input delay of 0 from the
+tile's mean clock arrival; any driver's own delay covers the 4.9 ps at TT.
+In release 1.0 the same figures were +4.0, -0.4 and +0.5 ps.
 
 Open items
 ==========
 
-* The static IR drop misses the 3% share on both nets, at the sign-off's
-  macro power (5.95% and 5.44%) and narrowly at the specification's (3.02%
-  and 3.18%), as given under Power grid. The tile is not signed off.
-* The release verdict and every open item of the tile are listed in the
-  README, section Release 1.0.
+* The sign-off's static IR drop is 5.41% and 4.53% at the Liberty power of
+  the buffer macros, which it cannot replace with the specification's
+  2.0 mW; at the specification's power the tile meets its 3% share (2.84%
+  and 2.50%, as given under Power grid). The sign-off leaves ``ir`` open,
+  so the tile is not signed off.
+* The release verdicts and every open item of the tile are listed in the
+  README, section Releases and Open.

@@ -369,9 +369,9 @@ the specification's ceiling of 100,000 cells.
 
 The final RTL, with the two reset flops of finding R13 and the SRAM clock
 gates, synthesizes to 60,357 standard cells with 13,098 flops and 118 clock
-gates. The routed layout of record r14 adds the clock tree, the port
-buffers, timing repair and 4,519 hold buffers, for 15,647 um2 of cells and
-macros, 51% of the frozen core of 207.36 x 147.96 um in a die of
+gates. The routed layout of release 1.1 (record r19) adds the clock tree,
+the port buffers, timing repair and 4,441 hold buffers, for 15,629 um2 of
+cells and macros, 51% of the frozen core of 207.36 x 147.96 um in a die of
 211.68 x 152.28 um. The hold buffers were 23,085 and the utilization 57%
 before hold repair was set to the margins that extraction supports
 (record r13).
@@ -577,13 +577,15 @@ their inputs off the hold repair.
 Clock buffers and the SRAM clock gates draw tens of times the current of a
 logic cell, and the M1 rails are the most resistive part of the supply. Each
 one is therefore centred between neighbouring M7 straps of the two nets,
-where the rails meet their stacks. Flops, clock gates and the leaf buffers
+where the rails meet their stacks, and none sits on the last 3.3 um of a
+rail at a macro's pin side, where the stacks are left out. The SRAM clock
+gates stand just past that keep-off, 6.5 um from their clock pins. Flops, clock gates and the leaf buffers
 are LVT, and SLVT is allowed on the trunk and tap buffers.
 
 The insertion delay must stay within 350 ps and the skew within 80 ps. The
 plan aimed at 320 ps after clock tree synthesis. Our own script measures both
-at SS on the routed layout: 301.5 ps of insertion and 36.6 ps of skew, SRAM
-clock pins included (record r14). The input and output registers are kept
+at SS on the routed layout: 304.6 ps of insertion and 42.2 ps of skew, SRAM
+clock pins included (record r19; 301.5 and 36.6 ps in release 1.0). The input and output registers are kept
 close to their mean arrival because the port budgets count from it.
 ``ring_clk`` has a small tree of its own in the north.
 
@@ -673,14 +675,20 @@ Layer  Width     Pitch                         Placement
 M1     0.018 um  every row (0.27 um)           on the cell rails
 M6     0.288 um  3.78 um per net, VDD and      centred on a rail of its own
                  VSS 1.89 um apart             net, stopped at the macro halos
-M7     0.544 um  4.32 um per net over the      VSS first at 1.08 um inside the
-                 buffer macro block (x = 24.2  core, to the die edge; a VDD and
-                 to 128.9 um), 5.76 um         VSS pair 1.44 um apart at a
-                 elsewhere                     quarter and three quarters of
-                                               each buffer macro column
+M7     0.544 um  4.32 um per net from the      to the die edge, nets
+                 core's west edge to 4 um      alternating; a VDD and VSS pair
+                 past the last buffer macro    1.44 um apart at a quarter and
+                 column, 11.52 um from x =     three quarters of buffer macro
+                 170 to 184 um, 5.76 um        columns 0 and 3, three pairs
+                 elsewhere                     evenly spaced over columns 1
+                                               and 2
+M7     0.16 um   one pair at each rail end     VSS 0.30 um and VDD 0.75 um
+                 that must be tied             outside each macro's back halo
+                                               and inside the core's west and
+                                               east edges
 M6     0.16 um   1.536 um per net, on every    over each macro's M4 supply
                  other M4 supply pin           pins of the same net
-M5     0.12 um   2.09 um per net               over each macro, tying its M4
+M5     0.12 um   1.045 um per net              over each macro, tying its M4
                                                pins to its M6 straps
 =====  ========  ============================  =================================
 
@@ -691,15 +699,27 @@ pitch is an odd number of rows, so both nets land on rails of their own. At
 neighbouring rails of the other net. The grid tool stops on every rail
 without an M6 strap once M6 is part of the rail grid, so the core M6 straps
 are drawn by a database script in the power grid stage, while the macro
-straps are the grid tool's. All stacks through V6 use a 78 nm cut pitch. The
-straps take 29.8% of the M6 tracks and 29.7% of the M7 tracks over the die
-(record r14).
+straps are the grid tool's. All stacks through V6 use a 78 nm cut pitch.
+
+A rail end is where the drop collects, because the M1 rail is the most
+resistive part of the grid. So every rail end at a macro's back (the side
+without pins) and at the core's west and east edges has a stack of its net
+within 1 um, from the narrow pair of straps there. A buffer macro's pin edge
+has 210 M4 pins at 0.144 um pitch, and a column of stacks beside it would
+pad M2 to M6 across the pins' escape. So on a pin side the stacks within
+1.2 um of the halo are removed after the grid is built, and clock buffers,
+clock gates and cells of drive 8 or more are kept off the last 3.3 um of
+those rails at every legalization. The macro grids reach over the halo in
+x and stop half a row short of it in y: a grid over the rail on the halo's
+edge in y suppressed that rail's stacks along the whole macro (finding C4).
+``make rail-ends`` checks all of this on the DEF. The straps take 29.9% of
+the M6 tracks and 29.9% of the M7 tracks over the die (record r19).
 
 The chip feeds each net at one point for each bump over the tile: a grid of
 20 um along x and 40 um along y, centred on the die, with the nets
 alternating along each row and from row to row, so each net has 20 points.
-Each point lies on the centre of the nearest M7 strap of its net. The
-integration notes give the pattern as a requirement on the chip, and the
+Each point lies on the centre of the nearest full-width M7 strap of its net.
+The integration notes give the pattern as a requirement on the chip, and the
 sign-off configuration lists the points, generated from the routed layout.
 
 The static drop must stay within 3% per rail, counted from the feed points
@@ -709,19 +729,18 @@ the specification assumes 2.0 mW for each 128x64 macro and 1.5 mW for each
 256x64 macro, and the logic takes the activity of the workload run. The
 sign-off cannot replace a macro's Liberty power, only add to it. It counts
 the buffer macros' Liberty power at the workload, about 5.3 mW each, and adds
-1.5 mW to each table macro.
+1.5 mW to each table macro. So our own analysis (``make ir-check``) judges
+the drop at the specification's power, with the sign-off's feed points and
+per-instance power, and ``make ir-correlate`` shows on each layout that at
+the sign-off's power it reads the sign-off's node voltages to within
+hundredths of a millivolt.
 
-Three attempts worked the drop down (records r10 to r13). At first the
-buffer macros hung on one M7 strap of each net and drew half of each rail's
-current from a third of the die, and the drop was 10.6% and 8.8%. The macros
-then got two M7 straps of each net and M6 straps along their pins, the strap
-density moved into the macro block, and the SRAM clocks and the hold
-buffers were cut at their cause, which took the power from 110 to 87 mW. The
-final figures are in record r14: 5.95% on VDD and 5.44% on VSS at the
-sign-off's macro power, and 3.02% and 3.18% at the specification's, by our
-own check. The worst points at the specification's power lie on M1 rails
-that end at a macro halo beside an SRAM clock gate or buffer. The drop is an
-open item.
+Three attempts worked the drop down for release 1.0 (records r10 to r14),
+from 10.6% and 8.8% to 5.95% and 5.44% at the sign-off's power and 3.02% and
+3.18% at the specification's. Four more for release 1.1 (record r18) tied
+the rail ends and gave the middle buffer columns more supply. The final
+figures are in record r19: 2.84% on VDD and 2.50% on VSS at the
+specification's power (5.41% and 4.53% at the sign-off's).
 
 Test
 ====
