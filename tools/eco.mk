@@ -6,7 +6,9 @@
 ECO_DIR := build/eco1
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_NETLIST := $(ECO_DIR)/synth/mfe_tile.v
-ECO_START := $(LAYOUT_DIR)/13_final.odb
+# release 1.1's layout, also when a check runs with LAYOUT_DIR on the ECO's
+ECO_RELEASE_DIR := build/layout
+ECO_START := $(ECO_RELEASE_DIR)/13_final.odb
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(ECO_DIR)/design.json"))["files"] if "/rtl/" in f))')
 ECO_LEFS := $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(LAYOUT_PLATFORM)/lef/fakeregfile_128x64.lef $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef
@@ -27,12 +29,12 @@ $(ECO_NETLIST): $(ECO_DIR)/synth.hash
 eco-synth: $(ECO_NETLIST)
 
 # the edits: cones that differ between the two netlists, on the routed netlist
-$(ECO_DIR)/patch.hash: $(ECO_NETLIST) build/synth/mfe_tile.v $(LAYOUT_DIR)/final.v scripts/eco_cones.py FORCE
-	@sha256sum $(ECO_NETLIST) build/synth/mfe_tile.v $(LAYOUT_DIR)/final.v scripts/eco_cones.py > $@.new
+$(ECO_DIR)/patch.hash: $(ECO_NETLIST) build/synth/mfe_tile.v $(ECO_RELEASE_DIR)/final.v scripts/eco_cones.py FORCE
+	@sha256sum $(ECO_NETLIST) build/synth/mfe_tile.v $(ECO_RELEASE_DIR)/final.v scripts/eco_cones.py > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco patch: inputs changed"; fi
 
 $(ECO_DIR)/patch.txt: $(ECO_DIR)/patch.hash
-	python3 scripts/eco_cones.py --old build/synth/mfe_tile.v --new $(ECO_NETLIST) --routed $(LAYOUT_DIR)/final.v \
+	python3 scripts/eco_cones.py --old build/synth/mfe_tile.v --new $(ECO_NETLIST) --routed $(ECO_RELEASE_DIR)/final.v \
 		--lef $(ECO_LEFS) --changed 'u_ring_node.response_*' --buffer 'u_egress.u_allocator.credit[[]*' \
 		--clock-like 'credit_mark=credit' --clock-like 'core_response_credit.*=core_response_data[0]' \
 		--patch $@ --report $(ECO_DIR)/cones.txt
@@ -63,11 +65,14 @@ $(eval $(call eco_stage,eco1_finish,4,$(ECO_LAYOUT)/eco1_timing.odb))
 
 eco-layout: $(ECO_LAYOUT)/eco1_finish.odb
 
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/eco1_finish.odb scripts/make_gds.py build/tech/layers7.map
+# A stamp stands for the GDS, so that no rule of the release's layout is
+# taken for the ECO's GDS when LAYOUT_DIR names the ECO's folder.
+$(ECO_LAYOUT)/gds.done: $(ECO_LAYOUT)/eco1_finish.odb scripts/make_gds.py build/tech/layers7.map
 	python3 scripts/make_gds.py --def $(ECO_LAYOUT)/final.def --lef $(LAYOUT_LEFS) --map build/tech/layers7.map \
-		--gds $(LAYOUT_CELL_GDS) --empty '^fake' --top mfe_tile --out $@.part > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
-		|| { tail -n 20 $(ECO_LAYOUT)/logs/gds.log; rm -f $@.part; exit 1; }
+		--gds $(LAYOUT_CELL_GDS) --empty '^fake' --top mfe_tile --out $(ECO_LAYOUT)/final.gds.part > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_LAYOUT)/logs/gds.log; rm -f $(ECO_LAYOUT)/final.gds.part; exit 1; }
 	tail -n 1 $(ECO_LAYOUT)/logs/gds.log
-	mv $@.part $@
+	mv $(ECO_LAYOUT)/final.gds.part $(ECO_LAYOUT)/final.gds
+	touch $@
 
-eco-gds: $(ECO_LAYOUT)/final.gds
+eco-gds: $(ECO_LAYOUT)/gds.done

@@ -10,6 +10,8 @@ LAYOUT_SDC ?= constraints/mfe_tile.func.sdc
 LAYOUT_THREADS := 4
 LAYOUT_TECH := build/tech/tech7.lef build/tech/rc7.tcl
 LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/8_repair.def
+# the target that makes the GDS of $(LAYOUT_DIR)
+LAYOUT_GDS ?= $(LAYOUT_DIR)/final.gds
 
 LAYOUT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_RESULTS=$(LAYOUT_DIR) \
 	TECH_LEF=build/tech/tech7.lef TECH_RC=build/tech/rc7.tcl \
@@ -131,7 +133,7 @@ power-sources: $(LAYOUT_DIR)/final.def
 LAYOUT_CLOCK_ENV = CLOCK_DEF=$(LAYOUT_DIR)/final.def CLOCK_SPEF=$(wildcard $(LAYOUT_DIR)/final.spef) \
 	CLOCK_SDC=$(LAYOUT_SDC) CLOCK_RC=build/tech/rc7.tcl CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_LIBS="$(LAYOUT_SS_LIBS)"
 
-layout-checks: $(LAYOUT_DIR)/final.gds
+layout-checks: $(LAYOUT_GDS)
 	$(LAYOUT_CLOCK_ENV) openroad -no_init -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl \
 		> $(LAYOUT_DIR)/logs/clock_report.log 2>&1; status=$$?; \
 		sed -n '/^core_clk at SS/,$$p' $(LAYOUT_DIR)/logs/clock_report.log; \
@@ -141,7 +143,7 @@ layout-checks: $(LAYOUT_DIR)/final.gds
 
 # Each check must reject its bad input: the clock report a skew limit of 1 ps,
 # the strap check the crowded grid in tests/cases.
-layout-checks-fail: $(LAYOUT_DIR)/final.gds
+layout-checks-fail: $(LAYOUT_GDS)
 	@if $(LAYOUT_CLOCK_ENV) CLOCK_SKEW_PS=1 openroad -no_init -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl \
 		> $(LAYOUT_DIR)/logs/clock_report_fail.log 2>&1; then \
 		echo "clock_report passed a 1 ps skew limit"; exit 1; \

@@ -12,7 +12,7 @@ VIEW_THREADS := 4
 # The constraints go to the chip without their port drivers, because the chip
 # times its own drivers into the tile's pins. Each corner's model is written by
 # laypnr in a session of its own.
-views: $(LAYOUT_DIR)/final.gds
+views: $(LAYOUT_GDS)
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)/logs
 	for mode in $(VIEW_MODES); do \
