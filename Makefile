@@ -1,14 +1,17 @@
 # Manganese-FE cell-switch tile
 #
 # make ci        what CI runs on every landing
-# make signoff   every level from a clean checkout to GDS, then the sign-off
+# make signoff   both levels (release 1.1 and its ECO, release 1.2) from a clean
+#                checkout to GDS, then the sign-off and the own checks on each
 # make model     the protocol models (outside CI)
 
 SHELL := /bin/bash
 DESC_DEPTH ?= 3
 SIGNOFF_CONFIG := signoff/mfe_tile.toml
+ECO_SIGNOFF_CONFIG := signoff/mfe_tile_eco1.toml
 
-.PHONY: all ci lint selftest scan-ci signoff-ci signoff-early signoff own-checks
+.PHONY: all ci lint selftest scan-ci signoff-ci signoff-eco-ci signoff-early signoff own-checks eco-own-checks \
+	eco-picture release-signoff
 
 all: synth place
 
@@ -21,6 +24,29 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/views.mk
 include model/model.mk
+include tools/eco.mk
+
+# Release 1.2: the patch of eco/ applied to a copy of the RTL, the testbench
+# and the design description, whose paths then point into the copy
+ECO_PATCH := eco/credit_status.patch
+ECO_SOURCE := build/eco1/src
+
+.PHONY: eco-source
+
+eco-source: build/eco1/design.json
+
+build/eco1/design.json: $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv tb/*/*.v) FORCE
+	@mkdir -p $(ECO_SOURCE).new
+	@rm -rf $(ECO_SOURCE).new/* && cp -r rtl tb design.json $(ECO_SOURCE).new/
+	@patch -s -d $(ECO_SOURCE).new -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+		design["files"] = [prefix + f for f in design["files"]]; \
+		design["bench"]["files"] = [prefix + f for f in design["bench"]["files"]]; \
+		design["model"] = prefix + design["model"]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SOURCE).new/design.json $(ECO_SOURCE) $@.new
+	@if [ -d $(ECO_SOURCE) ] && diff -r -q $(ECO_SOURCE) $(ECO_SOURCE).new > /dev/null && cmp -s $@ $@.new; then \
+		rm -rf $(ECO_SOURCE).new $@.new; \
+	else rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE) && mv $@.new $@ && echo "eco source: patch applied"; fi
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module mfe_tile $(RTL_FILES) tb/macros/*.v tb/cells/*.v
@@ -45,10 +71,14 @@ signoff-ci:
 	signoff lock
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
+# the patched testbench on the patched RTL
+signoff-eco-ci: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco_ci
+
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_gpl.def -j 4 --out build/signoff/early
 
-ci: selftest signoff-ci synth reset-tree layout-ci rail-ends-ci scan-ci equiv equiv-points-fails formal-mutants formal-mutants-fails signoff-early reset-x
+ci: selftest signoff-ci signoff-eco-ci synth reset-tree layout-ci rail-ends-ci scan-ci equiv equiv-points-fails formal-mutants formal-mutants-fails signoff-early reset-x
 
 # Static IR drop with the specification's macro power (2.0 and 1.5 mW), at
 # the sign-off's feed points and with the sign-off's per-instance power of the
@@ -201,8 +231,27 @@ own-checks: layout-checks scan-sim
 	$(MAKE) --no-print-directory rail-ends
 	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory reset-x
-	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_DIR=build/checks/reset_x_final
+	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_DIR=$(CHECKS_DIR)/reset_x_final
 	$(MAKE) --no-print-directory reset-tree RESET_TREE_NETLIST=$(LAYOUT_DIR)/final.v
+
+# The same on the ECO's layout, with the patched RTL, in folders of its own.
+# Its scan chains are checked against the lengths that the patch stage logs.
+ECO_CHECKS = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_GDS=eco-gds CHECKS_DIR=build/checks/eco1 SCAN_LAYOUT_DIR=$(ECO_LAYOUT) \
+	SCAN_STITCH_LOG=$(ECO_LAYOUT)/logs/eco1_patch.log \
+	RESET_X_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("build/eco1/design.json"))["files"]))')" \
+	RESET_X_NETLIST=$(ECO_NETLIST) IR_CHECK_DIR=build/checks/eco1/ir IR_CORRELATE_DIR=build/checks/eco1/ir_correlate \
+	IR_POWER_TABLE=build/signoff/mfe_tile_eco1/power/instances.tsv IR_SIGNOFF_DIR=build/signoff/mfe_tile_eco1/ir \
+	RAIL_END_DIR=build/checks/eco1/rail_ends VIEW_DIR=build/eco1/views VIEW_CHECK_DIR=build/eco1/views_check
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+# the ECO layout, with the cells that it added in black
+eco-picture: eco-gds
+	python3 scripts/layout_picture.py --def $(ECO_LAYOUT)/final.def --lef $(LAYOUT_LEFS) \
+		--added-since $(LAYOUT_DIR)/final.def --out doc/mfe_tile_eco1_layout.png > $(ECO_LAYOUT)/logs/picture.log 2>&1 \
+		|| { tail -n 20 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
+	tail -n 1 $(ECO_LAYOUT)/logs/picture.log
 
 # From a clean checkout to GDS and views, then the sign-off, recorded in
 # runs/signoff.csv, the own checks and the view checks. The feed points are
@@ -210,10 +259,29 @@ own-checks: layout-checks scan-sim
 # layout is. The own IR check at the specification's macro power and its
 # correlation with the sign-off's analysis run last, on the sign-off's
 # power table and voltages.
-signoff: tech synth gds views
+#
+# Both levels are signed off side by side, seven threads each. Release 1.1's
+# DEF must keep its checksum, so that the ECO starts from the released layout.
+RELEASE_1_1_DEF_SHA256 := ab8cf0821b36416bdc74c863549102f0112072cbd63151b74bb9a35ea63ed557
+
+signoff: tech synth gds views eco-gds
+	echo "$(RELEASE_1_1_DEF_SHA256)  $(LAYOUT_DIR)/final.def" | sha256sum -c
+	$(MAKE) --no-print-directory views $(ECO_CHECKS)
 	$(MAKE) --no-print-directory power-sources
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record
+	python3 scripts/power_sources.py $(ECO_LAYOUT)/final.def $(ECO_SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j 7 --record > build/signoff_mfe_tile.log 2>&1 & first=$$!; \
+	sleep 60; signoff run $(ECO_SIGNOFF_CONFIG) -j 7 --record > build/signoff_mfe_tile_eco1.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	tail -n 1 build/signoff_mfe_tile.log build/signoff_mfe_tile_eco1.log; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory layout-checks-fail rail-ends-fails ir-check-fails views-check views-check-fails
+	$(MAKE) --no-print-directory views-check $(ECO_CHECKS) RTL_FILES="$$(python3 -c 'import json; print(" ".join(f for f in json.load(open("build/eco1/design.json"))["files"] if "/rtl/" in f))')"
 	$(MAKE) --no-print-directory ir-check
 	$(MAKE) --no-print-directory ir-correlate ir-correlate-fails
+	$(MAKE) --no-print-directory ir-check ir-correlate $(ECO_CHECKS)
+
+# Release 1.2's release run, whose bars allow nothing open
+release-signoff: eco-gds
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j 6 --out build/signoff/release_eco1

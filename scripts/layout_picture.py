@@ -27,6 +27,7 @@ M7_COLOUR = "#b8b8b8"
 BACKGROUND = "#ffffff"
 LEGEND_ROW = 4.5
 LEGEND_COLUMNS = (0.0, 0.42, 0.78)
+LEGEND_COLUMNS_ECO = (0.0, 0.38, 0.64, 0.84)
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # Nets wider than this (clock, reset, scan enable before buffering) carry no
@@ -203,6 +204,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, cells and macros")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--added-since", help="a DEF of the start of an ECO: cells not in it are drawn in black")
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef)
@@ -222,6 +224,9 @@ def main():
     if die is None or not cells or not macros or not strap_count or not nets:
         raise SystemExit(f"{args.def_path}: die area, cells, macros, M6 and M7 straps or nets missing")
     unit = assign_units(cells, nets)
+    start_names = None
+    if args.added_since:
+        start_names = {name for name, _, _ in read_def(args.added_since)[2]}
 
     # layout
     layout = db.Layout()
@@ -233,12 +238,18 @@ def main():
     m6_layer = layout.layer(206, 0)
     m7_layer = layout.layer(207, 0)
     die_layer = layout.layer(250, 0)
+    added_layer = layout.layer(240, 0)
 
     counts = collections.Counter()
+    added = 0
     for name, box in cells.items():
         found = unit[name]
         counts[found] += 1
         top.shapes(unnamed_layer if found is None else unit_layers[found]).insert(box)
+        if start_names is not None and name not in start_names:
+            # enlarged so that a single cell shows at the picture's scale
+            top.shapes(added_layer).insert(box.enlarged(round(0.4 * units), round(0.4 * units)))
+            added += 1
     for box in macros:
         top.shapes(macro_layer).insert(box)
     for layer, width, x1, y1, x2, y2 in stripes:
@@ -256,8 +267,11 @@ def main():
     entries = [(label, unit_layers[index]) for index, (label, _, _) in enumerate(UNITS)]
     entries += [("no unit", unnamed_layer), ("SRAM macro", macro_layer),
                 ("M6 supply strap", m6_layer), ("M7 supply strap", m7_layer)]
+    if start_names is not None:
+        entries.append(("added by the ECO", added_layer))
+    columns = LEGEND_COLUMNS if start_names is None else LEGEND_COLUMNS_ECO
     for index, (label, layer) in enumerate(entries):
-        x = die_box.left + round(LEGEND_COLUMNS[index // 4] * die_box.width())
+        x = die_box.left + round(columns[index // 4] * die_box.width())
         y = die_box.bottom - row * (index % 4 + 1) - row // 2
         top.shapes(layer).insert(db.Box(x, y, x + swatch, y + swatch))
         text = db.Text(label, db.Trans(x + swatch + row // 3, y + swatch // 2))
@@ -281,6 +295,7 @@ def main():
     add_layer(view, 200, MACRO_COLOUR)
     add_layer(view, 206, M6_COLOUR)
     add_layer(view, 207, M7_COLOUR)
+    add_layer(view, 240, "#000000")
     add_layer(view, 200, "#000000", fill=False, width=2)
     add_layer(view, 250, "#000000", fill=False, width=2)
     add_layer(view, 251, "#000000")
@@ -299,6 +314,8 @@ def main():
           f"{sum(counts[i] for i in range(len(UNITS))) - named}, no unit: {counts[None]}")
     for index, (label, colour, _) in enumerate(UNITS):
         print(f"  {colour}  {counts[index]:6d}  {label}")
+    if start_names is not None:
+        print(f"added since {args.added_since}: {added} cells")
 
 
 if __name__ == "__main__":
