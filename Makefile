@@ -271,16 +271,37 @@ signoff: tech synth gds views eco-gds
 	python3 scripts/power_sources.py $(ECO_LAYOUT)/final.def $(ECO_SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) -j 7 --record > build/signoff_mfe_tile.log 2>&1 & first=$$!; \
 	sleep 60; signoff run $(ECO_SIGNOFF_CONFIG) -j 7 --record > build/signoff_mfe_tile_eco1.log 2>&1 & second=$$!; \
-	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
-	tail -n 1 build/signoff_mfe_tile.log build/signoff_mfe_tile_eco1.log; \
-	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+	wait $$first; echo "$$?" > build/signoff_mfe_tile.status; wait $$second; echo "$$?" > build/signoff_mfe_tile_eco1.status; \
+	tail -n 1 build/signoff_mfe_tile.log build/signoff_mfe_tile_eco1.log
+	$(MAKE) -k --no-print-directory signoff-own-1.1 signoff-own-eco1; status=$$?; \
+	echo "sign-off exit status: mfe_tile $$(cat build/signoff_mfe_tile.status), mfe_tile_eco1 $$(cat build/signoff_mfe_tile_eco1.status)"; \
+	[ "$$(cat build/signoff_mfe_tile.status)" = 0 ] && [ "$$(cat build/signoff_mfe_tile_eco1.status)" = 0 ] && [ $$status -eq 0 ]
+
+# The own checks of each level after its sign-off, each failing alone
+ECO_RTL_LIST = $$(python3 -c 'import json; print(" ".join(f for f in json.load(open("build/eco1/design.json"))["files"] if "/rtl/" in f))')
+
+.PHONY: signoff-own-1.1 signoff-own-eco1 own-1.1-checks own-1.1-fails own-1.1-views own-1.1-ir \
+	own-eco1-checks own-eco1-views own-eco1-ir
+
+signoff-own-1.1: own-1.1-checks own-1.1-fails own-1.1-views own-1.1-ir
+signoff-own-eco1: own-eco1-checks own-eco1-views own-eco1-ir
+
+own-1.1-checks:
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-own-checks
-	$(MAKE) --no-print-directory layout-checks-fail rail-ends-fails ir-check-fails views-check views-check-fails
-	$(MAKE) --no-print-directory views-check $(ECO_CHECKS) RTL_FILES="$$(python3 -c 'import json; print(" ".join(f for f in json.load(open("build/eco1/design.json"))["files"] if "/rtl/" in f))')"
+own-1.1-fails:
+	$(MAKE) --no-print-directory layout-checks-fail rail-ends-fails ir-check-fails views-check-fails
+own-1.1-views:
+	$(MAKE) --no-print-directory views-check
+own-1.1-ir:
 	$(MAKE) --no-print-directory ir-check
 	$(MAKE) --no-print-directory ir-correlate ir-correlate-fails
-	$(MAKE) --no-print-directory ir-check ir-correlate $(ECO_CHECKS)
+own-eco1-checks:
+	$(MAKE) --no-print-directory eco-own-checks
+own-eco1-views:
+	$(MAKE) --no-print-directory views-check $(ECO_CHECKS) RTL_FILES="$(ECO_RTL_LIST)"
+own-eco1-ir:
+	$(MAKE) --no-print-directory ir-check $(ECO_CHECKS)
+	$(MAKE) --no-print-directory ir-correlate $(ECO_CHECKS)
 
 # Release 1.2's release run, whose bars allow nothing open
 release-signoff: eco-gds

@@ -24,15 +24,16 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $frozen]
+# The repair legalizes what it inserts, so the cells are locked before it.
 set before_cells [cell_states]
 set before_pins [net_pins]
+set locked [lock_start_cells $before_cells]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco1_setup_margin
 repair_hold $eco1_hold_margin
 
-# only new and resized cells move
-set locked [lock_start_cells $before_cells]
+# only new cells move
 legalize_new_cells
 unlock_cells $locked
 check_placement -verbose
