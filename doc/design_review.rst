@@ -17,7 +17,8 @@ The power plan was reviewed again when the feed model changed, and P1 to
 P5 come from that review. They are covered by the IR attempts of runs r10
 to r13 and by the integration notes. C1 to C3 were found during the closure
 work on the release 1.0 layout. I1 to I5 come from the review of that
-layout's drop for release 1.1, and C4 was found while working on them.
+layout's drop for release 1.1, and C4 was found while working on them. E1 to
+E5 come from the review of the release 1.2 ECO plan.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +349,55 @@ layout's drop for release 1.1, and C4 was found while working on them.
        keeps its stacks and the rails inside the halo stay under the grid.
      - ``make rail-ends`` (rule 4: no rail longer than 12 um between
        stacks), record r18.
+   * - E1
+     - high
+     - A mark fed from a late copy of the count: link choice's copy resets
+       to 0, so every ``CREDIT`` would read 0x0008 after a core reset, and a
+       copy two cycles late could lower the mark after a write to a count
+       that the link never held after it.
+     - The count and the mark come from the counter itself, behind one
+       buffer a bit. The mark register takes the lower of itself and the
+       counter at each edge, a write loads it with the counter, and a read
+       takes the lower of the register and the counter.
+     - ``+test=credit`` (0x0808 after power-up and after a core reset, and a
+       write with a grant or a returned credit at each edge from ``C - 2``
+       to ``C + 2``), ``+test=resets`` (every ``CREDIT`` read 0x0808 after a
+       core reset), record r22.
+   * - E2
+     - high
+     - Hold repair on the new endpoints only would miss the old scan inputs
+       that get new drivers after each group of marks, and the old sinks of
+       the clock leaves that take new flops.
+     - The timing ECO repairs hold at FF on every endpoint that misses its
+       margin on extracted wires, old or new, with the start's cells held to
+       their sizes. The margin is that of release 1.1's own timing ECO,
+       after which the sign-off read +2.0 ps at FF.
+     - The ECO stage's slack report (start endpoints 7.8 ps at the start,
+       4.2 ps after the patch, 7.8 ps after the repair; new endpoints
+       14.4 ps) and hold at FF in the ECO's sign-off, record r22.
+   * - E3
+     - high
+     - A target of about 400 added cells lies below the logic's lower bound
+       before any hold buffer.
+     - At most 1,000 cells added with hold buffers, checked first by a trial
+       synthesis against the release netlist.
+     - Goal on ``cells_added`` in the ECO's configuration (723 added), trial
+       synthesis in record r21 (591 cells before the timing ECO, against an
+       estimate of about 500).
+   * - E4
+     - high
+     - The patched design and the ``[frozen]`` table in the locked limits
+       file would make the lock check fail, or leave the exception names
+       uncorrectable.
+     - The locked ``mfe_tile_eco1.limits.toml`` holds the tile's limits only.
+       The design, the ``[frozen]`` table with its reason and the goals are
+       in ``signoff/mfe_tile_eco1.toml``.
+     - The sign-off's ``lock`` and ``frozen`` on the ECO configuration.
+   * - E5
+     - low
+     - Sixteen marks on each of four chains would unbalance the chains.
+     - Four marks go to each of the 16 core chains, and the nine response
+       flops one each to the shortest, so every core chain holds 809 or 810
+       flops.
+     - The ECO's patch stage log, ``make scan-sim`` on the ECO's netlist
+       (``make eco-own-checks``), record r22.

@@ -332,6 +332,29 @@ own drivers into the pins against a minimum input delay of 0 from the
 tile's mean clock arrival; any driver's own delay covers the 4.9 ps at TT.
 In release 1.0 the same figures were +4.0, -0.4 and +0.5 ps.
 
+Release 1.2
+===========
+
+Release 1.2 adds the ``CREDIT`` registers at 0x1300 to 0x130F (Tile
+interface, section Credit status) and changes nothing at the pins. The
+outline, the pins and their order, the power grid and the bump and feed
+pattern, the constraints and the clock structure are those of release 1.1,
+and the LEF's pins equal release 1.1's. The control software may read the
+new registers, and reads and writes of 0x1310 to 0x13FF still answer
+``BAD_ADDRESS``.
+
+The change was made as a functional ECO on release 1.1's routed database.
+Release 1.1 holds no spare cells, so the ECO places new cells and changes the
+base layers, not only the metal: the chip must take release 1.2's GDS whole,
+not a metal-only patch. The start's cells keep their places, and only the
+new cells, the gates that they replace and the fillers beside them differ.
+
+For test, each core chain holds four or five more flops (809 or 810 flops
+each, ring chain unchanged at 215), and the ATPG netlist is release 1.2's
+``mfe_tile.v``. ``make views`` on the ECO's folder (``make signoff`` runs it
+as ``make views LAYOUT_DIR=build/eco1/layout``, with its own view folder
+``build/eco1/views``) writes the same set of views as for release 1.1.
+
 Open items
 ==========
 

@@ -206,6 +206,11 @@ Address           Name                 Access       Reset             Contents
                                                                       gap or a new ``rx_sop``
 0x1200            ``INFO``             R            ``DESC_DEPTH``    bits 3:0 ``DESC_DEPTH``,
                                                                       other bits 0
+0x1300 to 0x130F  ``CREDIT``           R, W resets  0x0808            for output link
+                  (release 1.2 only)   the mark                       ``o = address[3:0]``, bits
+                                                                      3:0 its credit count (0 to
+                                                                      8), bits 11:8 its mark,
+                                                                      other bits 0
 ================  ===================  ===========  ================  ==========================
 
 All other addresses are unmapped. The group bitmaps are held in SRAM, which no
@@ -222,6 +227,64 @@ events. A cell whose
 destinations are all unreachable counts in both ``ERR_UNREACHABLE`` and
 ``ERR_EMPTY``, and a cell that fails the header check is not checked further.
 
+Credit status
+-------------
+
+``CREDIT`` exists from release 1.2 on. In release 1.1 its addresses are
+unmapped and answer ``BAD_ADDRESS``. It lets the control software tell an
+output whose link partner has stopped returning credits (count and mark stay
+at 0) from one that is only busy (the count moves and the mark dips).
+
+The count field is the output's credit counter itself, the one that the
+allocator spends and that ``tx_credit`` refills (section Output links). The
+mark field is the lowest count that the output has held since the last write
+to its ``CREDIT`` register, or since the core reset, up to and including the
+count that the same read returns. The mark therefore never reads above the
+count. Once the count is back at 8, the mark keeps its low value until the
+register is written. A core reset sets the counter to 8 and clears the
+history, so every ``CREDIT`` reads 0x0808 after a core reset until a cell is
+granted to that output.
+
+Any write to ``CREDIT``, whatever its mask and data, restarts the history at
+the count and is answered ``OK`` with data 0. The count is not changed by a
+write. Reads and writes of 0x1310 to 0x13FF answer ``BAD_ADDRESS``.
+
+Let ``C`` be the rising ``core_clk`` edge at which the register block
+captures the request (see below). The count at ``C`` means the counter's value
+just after edge ``C``. It includes a cell granted in the cycle that ends at
+``C`` and a ``tx_credit`` pulse in the cycle that ends at ``C - 1``, since the
+pulse is registered at the pin.
+
+* A read returns the count at ``C`` in bits 3:0, and in bits 11:8 the lowest
+  count from the start of the history up to the count at ``C``.
+* A write starts the history with the count at ``C``. Counts from edge
+  ``C + 1`` on join it. A cell granted in the cycle after ``C`` (the write's
+  own cycle) lowers the count at ``C + 1``, so that lower count is in the
+  history. A credit returned at ``C + 1`` raises the count, and the mark stays
+  at the count at ``C``.
+
+The mark is held in a register beside each counter, which takes the lower of
+itself and the count at every edge. A write loads it at edge ``C + 1`` with
+the count at ``C``. A read takes the lower of that register and the count.
+
+A cell is granted to an output five rising edges before the edge that puts
+its beat 0 on ``tx_data`` (specification, section Pipeline and latency), and
+the count falls at that grant edge.
+
+A request taken from ``ring_in_data`` at ring edge ``R`` raises the request to
+the core at ring edge ``R + 2``, provided that the node's synchronized
+``core_ack`` of the previous request is already low. When the register block
+is idle and its hold-off after reset has ended, ``C`` is the third rising
+``core_clk`` edge
+after ring edge ``R + 2``: two for the synchronizer and one to capture. This
+holds exactly in a simulation without delays in which no core edge falls on
+ring edge ``R + 2``. In silicon the synchronizer may add one core cycle.
+
+Reads have no side effect. A ``CREDIT`` write that runs twice (a request
+raised across a core reset, section Resets) restarts the history a second
+time, which is harmless, as the history after a core reset starts at the
+count anyway.
+
 Ring-to-core crossing
 =====================
 
@@ -236,6 +299,9 @@ Signal                    From  Meaning
 ``core_ack``              core  the request is done, reset low
 ``core_response_status``  core  status of the response, held, no reset
 ``core_response_data``    core  read data of the response, held, no reset
+``core_response_credit``  core  from release 1.2: a ``CREDIT`` access (its
+                                status is then ``OK``) and a read's count
+                                and mark, held with the response, no reset
 ``core_reset_n``          core  the core's synchronized reset, the ring node's
                                 core-in-reset flag
 ========================  ====  ================================================

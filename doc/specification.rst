@@ -772,6 +772,71 @@ Clock gates are ICG cells behind ``mfe_clock_gate``, with the test enable on
 gearbox registers, the read streams, the crossbar stage and the register block.
 In the ``shift`` mode both clocks run at 100 MHz with 4.0 ns port delays.
 
+Release 1.2: credit status
+==========================
+
+Release 1.2 adds the ``CREDIT`` registers at 0x1300 to 0x130F (Tile
+interface, section Credit status) as a functional ECO on the routed database
+of release 1.1, which is frozen. The chip's control software can then tell an
+output whose link partner has stopped returning credits from one that is only
+busy. Release 1.1's RTL, constraints and flow stay as they were, and ``make``
+still builds its DEF with the checksum that record r19 gave.
+
+The count field is the allocator's credit counter itself. Link choice keeps
+its own registered copy of the counts, but that copy resets to 0, so a mark
+fed from it would read 0 after every core reset. Each output has a 4-bit mark
+register beside its counter. At each edge it takes the lower of itself and
+the counter, and a write to the output's ``CREDIT`` loads it with the
+counter. The read takes the lower of the mark register and the counter, so
+that the history includes the count that the read returns and the mark never
+reads above the count. No logic joins the credit loop (grant, count and
+availability in one cycle). Each counter bit drives one added buffer, and the
+marks, their compares and the 16:1 read multiplexer hang on that buffer.
+
+The register block sends the address nibble and a write strobe to the
+allocator, and 8 bits of count and mark come back. The old response logic
+answers a ``CREDIT`` address ``BAD_ADDRESS`` with data 0, as release 1.1 does.
+Nine new flops beside the response registers (``core_response_credit`` and
+``core_response_credit_hit``) are loaded at the same edge, and the ring node
+puts ``OK`` and the count and mark into the response in place of the old
+status and data. We chose this form so that the old response cones stay as
+they are. With the read multiplexer extended instead, synthesis rebuilt the
+whole response cone, and the ECO would have copied about 800 cells before any
+hold buffer (record r21).
+
+The 64 marks and the 9 response flops are scan flops on the core chains. Each
+of the 16 chains takes four marks, and the response flops go one each to the
+shortest chains, so that the chains hold 809 or 810 flops. They take their
+clocks from the leaves that clock the credit counters and the old response
+registers.
+
+The ECO itself is a sequence of scripted stages on release 1.1's routed
+database (``make eco-layout``):
+
+#. The patch in ``eco/`` is applied to a copy of the RTL, the testbench and the
+   model, and the copy is synthesized with the release's script and settings.
+#. The two netlists are compared register by register. Synthesis rebuilds
+   most cones of the patched design in another form, so the cones that are
+   copied are those of the new registers and of the registers that the patch
+   changes (the ring node's response registers). Inside each cone, every net
+   that the old netlist builds in the same way is taken from the routed
+   database. The old cones that lose their last load are removed. The
+   equivalence runs prove that nothing else changed.
+#. The new cells start at the mean place of the cells that they connect to
+   and are legalized with every start cell locked. The fillers of the start
+   give way only where a new cell stands.
+#. The new flops join their clock leaves and the scan chains, and the changed
+   nets are routed incrementally.
+#. The timing ECO repairs setup and then hold at FF on extracted wires, on
+   every endpoint that misses the margin of 2 ps, old or new. The start's
+   cells keep their sizes and places, so the repair adds buffers only.
+#. Fill, GDS and the views follow as for release 1.1.
+
+The sign-off configuration ``signoff/mfe_tile_eco1.toml`` has the same limits
+as the tile's and a ``[frozen]`` table. Ports, pins, pin order, outline,
+placement and the clock tree of release 1.1 are kept, except for the removed
+gates and the added flops, which it lists by name.
+
 Verification
 ============
 
@@ -835,6 +900,36 @@ Run                      Figure              What it checks
                                              (no old data), a slot freed by a drop in the
                                              cycle in which another is freed by a read
 =======================  ==================  ===========================================
+
+Release 1.2's testbench, which the patch in ``eco/`` brings, adds a run for
+the ``CREDIT`` registers and uses them in three others.
+
+=======================  ==================  ===========================================
+Run                      Figure              What it checks
+=======================  ==================  ===========================================
+``+test=credit``                             0x0808 after power-up and after a core
+                                             reset; outputs 0 to 7 given 1 to 8 cells
+                                             with their credits withheld read count
+                                             and mark 8 - k; after the credits return
+                                             the count reads 8 and the mark holds until
+                                             a write; writes with masks and data 0,
+                                             0xFFFF and random; 0x1310 to 0x13FF
+                                             answer ``BAD_ADDRESS``; writes elsewhere
+                                             leave the marks; on output 6, writes and
+                                             reads with a grant, a returned credit or
+                                             both at each edge from ``C - 2`` to
+                                             ``C + 2``, each read exact
+``+test=workload``       ``throughput_pct``  as above, with 32 ``CREDIT`` reads and some
+                                             writes under full-rate traffic, each
+                                             checked against the model, mark <= count
+``+test=resets``                             as above, with 20 ``CREDIT`` writes around
+                                             a core reset, each answered once, and
+                                             every ``CREDIT`` 0x0808 after it
+=======================  ==================  ===========================================
+
+The model tracks each output's count edge by edge and finds the capture edge
+``C`` of each request from the ring edges, so that every read is checked to
+the exact value.
 
 ``throughput_pct`` counts the cells whose beat 0 leaves any output from cell
 time 64 to cell time 400 (cycles 1,024 to 6,399), divides by 16 cells per cell
