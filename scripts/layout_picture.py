@@ -27,7 +27,7 @@ M7_COLOUR = "#b8b8b8"
 BACKGROUND = "#ffffff"
 LEGEND_ROW = 4.5
 LEGEND_COLUMNS = (0.0, 0.42, 0.78)
-LEGEND_COLUMNS_ECO = (0.0, 0.38, 0.64, 0.84)
+LEGEND_COLUMNS_ECO = (0.0, 0.36, 0.63, 0.84)
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # Nets wider than this (clock, reset, scan enable before buffering) carry no
@@ -268,7 +268,7 @@ def main():
     entries += [("no unit", unnamed_layer), ("SRAM macro", macro_layer),
                 ("M6 supply strap", m6_layer), ("M7 supply strap", m7_layer)]
     if start_names is not None:
-        entries.append(("added by the ECO", added_layer))
+        entries.append(("ECO cells", added_layer))
     columns = LEGEND_COLUMNS if start_names is None else LEGEND_COLUMNS_ECO
     for index, (label, layer) in enumerate(entries):
         x = die_box.left + round(columns[index // 4] * die_box.width())
