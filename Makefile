@@ -241,7 +241,9 @@ ECO_CHECKS = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_GDS=eco-gds CHECKS_DIR=build/checks
 	RESET_X_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("build/eco1/design.json"))["files"]))')" \
 	RESET_X_NETLIST=$(ECO_NETLIST) IR_CHECK_DIR=build/checks/eco1/ir IR_CORRELATE_DIR=build/checks/eco1/ir_correlate \
 	IR_POWER_TABLE=build/signoff/mfe_tile_eco1/power/instances.tsv IR_SIGNOFF_DIR=build/signoff/mfe_tile_eco1/ir \
-	RAIL_END_DIR=build/checks/eco1/rail_ends VIEW_DIR=build/eco1/views VIEW_CHECK_DIR=build/eco1/views_check
+	RAIL_END_DIR=build/checks/eco1/rail_ends VIEW_DIR=build/eco1/views VIEW_CHECK_DIR=build/eco1/views_check \
+	HOLD_CORRELATION_DIR=build/checks/eco1/hold_correlation \
+	HOLD_SIGNOFF_TABLE=build/signoff/mfe_tile_eco1/timing/func/FF/sta.tsv
 
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
@@ -276,6 +278,23 @@ signoff: tech synth gds views eco-gds
 	$(MAKE) -k --no-print-directory signoff-own-1.1 signoff-own-eco1; status=$$?; \
 	echo "sign-off exit status: mfe_tile $$(cat build/signoff_mfe_tile.status), mfe_tile_eco1 $$(cat build/signoff_mfe_tile_eco1.status)"; \
 	[ "$$(cat build/signoff_mfe_tile.status)" = 0 ] && [ "$$(cat build/signoff_mfe_tile_eco1.status)" = 0 ] && [ $$status -eq 0 ]
+
+# Hold at FF endpoint by endpoint, the flow's own timing of the final DEF
+# and SPEF against the sign-off's table of the same layout. It measures the
+# gap that the timing ECO's hold margin must cover near the margin.
+HOLD_CORRELATION_DIR ?= build/checks/hold_correlation
+HOLD_SIGNOFF_TABLE ?= build/signoff/mfe_tile/timing/func/FF/sta.tsv
+
+.PHONY: hold-correlation
+
+hold-correlation:
+	mkdir -p $(HOLD_CORRELATION_DIR)
+	HOLD_DEF=$(LAYOUT_DIR)/final.def HOLD_SPEF=$(LAYOUT_DIR)/final.spef HOLD_SDC=$(LAYOUT_SDC) \
+		HOLD_LEFS="$(LAYOUT_LEFS)" HOLD_LIBS="$(LAYOUT_SS_LIBS)" HOLD_REPORT=$(HOLD_CORRELATION_DIR)/own_ff.rpt \
+		openroad -no_init -threads 2 -exit scripts/hold_endpoints.tcl > $(HOLD_CORRELATION_DIR)/own.log 2>&1 \
+		|| { tail -n 5 $(HOLD_CORRELATION_DIR)/own.log; exit 1; }
+	python3 scripts/hold_correlation.py --own $(HOLD_CORRELATION_DIR)/own_ff.rpt --signoff $(HOLD_SIGNOFF_TABLE) \
+		| tee $(HOLD_CORRELATION_DIR)/correlation.txt
 
 # The own checks of each level after its sign-off, each failing alone
 ECO_RTL_LIST = $$(python3 -c 'import json; print(" ".join(f for f in json.load(open("build/eco1/design.json"))["files"] if "/rtl/" in f))')

@@ -1,0 +1,110 @@
+Release 1.2: the ECO on release 1.1's routed database
+=====================================================
+
+These runs built the ECO of release 1.2 in a scratch build, on release 1.1's
+routed database as ``make`` builds it (DEF checksum ab8cf082, the same as
+record r19), with the patch form of record r21. Each stage saves its
+database, and a changed script reran only the stages after it. Five runs
+decided something.
+
+Attempt 1: hold margin
+----------------------
+
+With a hold margin of 8 ps at FF, meant to cover the gap between the flow's
+extracted timing and the sign-off's on release 1.1 (7.8 ps against 2.0 ps at
+the worst endpoint), the repair inserted 1,627 hold buffers for 13 endpoints
+under the margin and padded every old endpoint below 8 ps. That alone passes
+the goal of 1,000 added cells. The gap is not a per-endpoint offset: the
+sign-off's worst endpoint at FF (``rx_valid[10]``) is an input port with the
+constraints' driver, which the flow's own worst endpoint is not. The margin
+went back to release 1.1's own 2 ps, after which its sign-off read +2.0 ps,
+and the start's cells were held to their sizes, so that the repair works with
+buffers alone: 126 hold buffers.
+
+Attempt 2: equivalence of the response flops
+--------------------------------------------
+
+The sign-off's ``equiv`` and ``rtl`` failed on ``u_regs.core_response_credit[0..7]``:
+
+::
+
+   fail registers: 8 of 13191 registers' next states differ from the synthesised netlist:
+     u_regs.core_response_credit[0], u_regs.core_response_credit[1], ... and 3 more
+
+Their cones took ``finish`` and the address decode from the routed design
+under the old gates' names, but release 1.1's timing repair had rebuilt some
+of that logic, so a gate of the old name no longer drove the old function.
+The comparison now takes a routed net only where the routed netlist builds it
+in the same form as the old netlist, buffers aside, and copies the rest: 23
+more cells (614 before the timing ECO). The project's own equivalence run
+(``make equiv`` on the ECO's netlist against the patched RTL) then gave
+EQUIVALENT, and the sign-off's ``equiv`` passed 6 of 6.
+
+Attempt 3: pin-side zones
+-------------------------
+
+With every start cell locked, the legalizer put a new high-drive buffer back
+into a macro's pin-side zone in each of four rounds, and the stage stopped.
+The ECO now legalizes its new cells with the zones blocked.
+
+Attempt 4: the credit loop
+--------------------------
+
+The counters' worst setup slack fell from 102.7 ps to 56.1 ps. A group of
+marks had been stitched after ``u_egress.u_allocator.output_credit[1]``, the
+flop nearest to it, so the scan wire loaded that flop of the credit loop:
+
+::
+
+   before   3    2.5   78.1  370.4 ^ u_egress.u_allocator.output_credit[1]$_SDFF_PP1_/QN
+   after    3    9.6  117.8  411.4 ^ u_egress.u_allocator.output_credit[1]$_SDFF_PP1_/QN
+
+No group now follows an allocator flop, and the loop is back at 103.0 ps.
+
+Attempt 5: a moved start cell
+-----------------------------
+
+The sign-off's ``frozen`` failed on placement: ``_061127_ (was 127.332 74.25
+MX, is 127.278 74.25 MX)``. The repair legalizes the buffers that it inserts
+and moved that inverter by one site before the stage locked the start's
+cells. They are now locked before the repair, and ``frozen`` passes 7 of 7.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, extracted wires)
+     - release 1.1 (start)
+     - after the patch
+     - after the timing ECO
+   * - worst setup at SS
+     - +102.7 ps
+     - -21.8 ps
+     - +75.6 ps
+   * - credit counters, setup at SS
+     - +102.7 ps
+     - +103.2 ps
+     - +103.0 ps
+   * - marks, setup at SS / hold at FF
+     - none
+     - +13.4 / +52.6 ps
+     - +136.9 / +52.9 ps
+   * - hold at FF, start endpoints
+     - +7.8 ps
+     - +4.1 ps
+     - +7.8 ps
+   * - hold at FF, new endpoints
+     - none
+     - +6.3 ps
+     - +18.2 ps
+
+The sign-off's ``frozen`` check on this layout: cells added 766 (614 from
+the patch, 35 from setup and slew repair, 117 hold buffers), removed 25,
+resized 0, moved 0, 2,128 nets rerouted. The core chains hold 809 or 810
+flops (``scan-sim`` passes on the routed netlist), the own clock report gives
+315.0 ps of insertion and 51.2 ps of skew, and the router left no violation.
+
+The sign-off of this layout in full, and every own check on it, are in
+record r23.
