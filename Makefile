@@ -279,6 +279,23 @@ signoff: tech synth gds views eco-gds
 	echo "sign-off exit status: mfe_tile $$(cat build/signoff_mfe_tile.status), mfe_tile_eco1 $$(cat build/signoff_mfe_tile_eco1.status)"; \
 	[ "$$(cat build/signoff_mfe_tile.status)" = 0 ] && [ "$$(cat build/signoff_mfe_tile_eco1.status)" = 0 ] && [ $$status -eq 0 ]
 
+# Release 1.2 must keep release 1.1's pins: the ECO's LEF against the
+# release's, shape by shape. A copy with one pin moved must fail for it.
+.PHONY: lef-pins lef-pins-fails
+
+lef-pins:
+	python3 scripts/compare_lef_pins.py $(VIEW_DIR)/mfe_tile.lef build/eco1/views/mfe_tile.lef
+
+lef-pins-fails:
+	mkdir -p build/checks/lef_pins
+	python3 tests/cases/lef_pin_moved.py build/eco1/views/mfe_tile.lef build/checks/lef_pins/moved.lef 'tx_valid[3]'
+	@if python3 scripts/compare_lef_pins.py $(VIEW_DIR)/mfe_tile.lef build/checks/lef_pins/moved.lef \
+		> build/checks/lef_pins/moved.log; then echo "compare_lef_pins passed a moved pin"; exit 1; \
+	elif grep -q '^FAIL pin tx_valid\[3\]: shapes not equal' build/checks/lef_pins/moved.log \
+		&& grep -q 'differ in 1 places$$' build/checks/lef_pins/moved.log; then \
+		echo "compare_lef_pins rejected the moved pin, as it must"; \
+	else cat build/checks/lef_pins/moved.log; exit 1; fi
+
 # Hold at FF endpoint by endpoint, the flow's own timing of the final DEF
 # and SPEF against the sign-off's table of the same layout. It measures the
 # gap that the timing ECO's hold margin must cover near the margin.
@@ -318,6 +335,7 @@ own-eco1-checks:
 	$(MAKE) --no-print-directory eco-own-checks
 own-eco1-views:
 	$(MAKE) --no-print-directory views-check $(ECO_CHECKS) RTL_FILES="$(ECO_RTL_LIST)"
+	$(MAKE) --no-print-directory lef-pins lef-pins-fails
 own-eco1-ir:
 	$(MAKE) --no-print-directory ir-check $(ECO_CHECKS)
 	$(MAKE) --no-print-directory ir-correlate $(ECO_CHECKS)

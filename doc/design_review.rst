@@ -370,11 +370,13 @@ E5 come from the review of the release 1.2 ECO plan.
        the clock leaves that take new flops.
      - The timing ECO repairs hold at FF on every endpoint that misses its
        margin on extracted wires, old or new, with the start's cells held to
-       their sizes. The margin is that of release 1.1's own timing ECO,
-       after which the sign-off read +2.0 ps at FF.
+       their sizes. The margin is 2 ps, because on release 1.1 the 102
+       endpoints under 10 ps in the flow's timing read at most 1.46 ps lower
+       in the sign-off (``make hold-correlation``).
      - The ECO stage's slack report (start endpoints 7.8 ps at the start,
-       4.2 ps after the patch, 7.8 ps after the repair; new endpoints
-       14.4 ps) and hold at FF in the ECO's sign-off, record r22.
+       4.1 ps after the patch, 7.8 ps after the repair; new endpoints
+       18.2 ps), hold at FF in the ECO's sign-off (+3.7 ps) and ``make
+       hold-correlation`` on the ECO's layout, records r22 and r23.
    * - E3
      - high
      - A target of about 400 added cells lies below the logic's lower bound

@@ -10,16 +10,26 @@ decided something.
 Attempt 1: hold margin
 ----------------------
 
-With a hold margin of 8 ps at FF, meant to cover the gap between the flow's
-extracted timing and the sign-off's on release 1.1 (7.8 ps against 2.0 ps at
-the worst endpoint), the repair inserted 1,627 hold buffers for 13 endpoints
-under the margin and padded every old endpoint below 8 ps. That alone passes
-the goal of 1,000 added cells. The gap is not a per-endpoint offset: the
-sign-off's worst endpoint at FF (``rx_valid[10]``) is an input port with the
-constraints' driver, which the flow's own worst endpoint is not. The margin
-went back to release 1.1's own 2 ps, after which its sign-off read +2.0 ps,
-and the start's cells were held to their sizes, so that the repair works with
-buffers alone: 126 hold buffers.
+With a hold margin of 8 ps at FF, the gap between the flow's worst hold at
+FF on release 1.1 (7.8 ps, extracted) and the sign-off's (2.0 ps), the repair
+inserted 1,627 hold buffers for 13 endpoints under the margin, which alone
+passes the goal of 1,000 added cells. That gap is not an offset of any one
+endpoint: the two worst endpoints are different pins. ``make
+hold-correlation`` compares the two timings endpoint by endpoint instead, on
+release 1.1's layout against record r19's sign-off table:
+
+::
+
+   endpoints compared: 27176 (own 27805, sign-off 27176)
+   own minus sign-off (ps): median +0.70, largest +14.82, smallest -6.63
+   under 10 ps in the own timing: 102 endpoints, largest offset +1.46 ps, lowest sign-off slack +7.74 ps
+   worst sign-off: +2.02 ps at u_ingress.g_link[10].u_link_rx.input_valid$_SDFF_PP0_/D (own +11.77)
+
+Near the margin the sign-off reads at most 1.46 ps below the flow, so the
+margin is 2 ps, release 1.1's own, and the start's cells are held to their
+sizes, so that the repair works with buffers alone: 126 hold buffers. The
+larger offsets (up to 14.8 ps) lie at endpoints with more than 10 ps of own
+slack. The same comparison on the ECO's layout is in record r23.
 
 Attempt 2: equivalence of the response flops
 --------------------------------------------
