@@ -910,7 +910,18 @@ diff -ruN a/tb/mfe_tile_tb.sv b/tb/mfe_tile_tb.sv
    task automatic run_errors();
      int cut_beats [8] = '{1, 2, 9, 1, 2, 9, 9, 3};
  
-@@ -2144,6 +2594,7 @@
+@@ -2133,6 +2583,10 @@
+       seed = seed * 31 + test_name[k];
+     end
+     void'($urandom(seed));
++
++    // A netlist from a random start can show any grant and credit before the
++    // reset has acted, so the credit history starts where the reset holds.
++    model.credit_restart(RESET_QUIET_EDGE);
+     start_up();
+     register_read(16'h1200);
+ 
+@@ -2144,6 +2598,7 @@
        "ring": run_ring();
        "resets": run_resets();
        "errors": run_errors();
