@@ -349,6 +349,16 @@ base layers, not only the metal: the chip must take release 1.2's GDS whole,
 not a metal-only patch. The start's cells keep their places, and only the
 new cells, the gates that they replace and the fillers beside them differ.
 
+The timing views of release 1.2 show more input hold without the port
+drivers than release 1.1's: -8.1 ps at SS and -5.1 ps at FF at
+``u_egress.g_link[15].u_link.tx_data[23]`` from ``scan_in[9]``, the first
+flop of core chain 9, and +0.3 ps at TT. Release 1.1 had +0.3 ps at SS there.
+In release 1.2 the data from the pin arrives 5.9 ps earlier and the clock
+2.4 ps later at SS, and the cause has not been traced. Any driver's own delay covers
+these (the constraints' ``BUFx4`` adds 30 ps at SS and 13 ps at FF), and the
+sign-off, with that driver, meets hold at every corner (+3.7 ps at FF, at
+``rx_valid[10]``).
+
 For test, each core chain holds four or five more flops (809 or 810 flops
 each, ring chain unchanged at 215), and the ATPG netlist is release 1.2's
 ``mfe_tile.v``. ``make views`` on the ECO's folder (``make signoff`` runs it

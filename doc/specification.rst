@@ -832,6 +832,14 @@ database (``make eco-layout``):
    cells keep their sizes and places, so the repair adds buffers only.
 #. Fill, GDS and the views follow as for release 1.1.
 
+The ECO added 766 cells (614 from the patch, 35 buffers of the setup and
+slew repair and 117 hold buffers), removed 25 and rerouted 2,128 nets, and
+moved or resized no cell of release 1.1 (record r22). Utilization rose from
+50.9% to 51.2% of the core. The hold margin of 2 ps comes from comparing the
+flow's hold at FF with the sign-off's endpoint by endpoint on release 1.1:
+the endpoints under 10 ps in the flow read at most 1.46 ps lower in the
+sign-off.
+
 The sign-off configuration ``signoff/mfe_tile_eco1.toml`` has the same limits
 as the tile's and a ``[frozen]`` table. Ports, pins, pin order, outline,
 placement and the clock tree of release 1.1 are kept, except for the removed

@@ -114,7 +114,8 @@ The sign-off's ``frozen`` check on this layout: cells added 766 (614 from
 the patch, 35 from setup and slew repair, 117 hold buffers), removed 25,
 resized 0, moved 0, 2,128 nets rerouted. The core chains hold 809 or 810
 flops (``scan-sim`` passes on the routed netlist), the own clock report gives
-315.0 ps of insertion and 51.2 ps of skew, and the router left no violation.
+316.3 ps of insertion and 51.4 ps of skew (record r23), and the router left
+no violation.
 
 The sign-off of this layout in full, and every own check on it, are in
 record r23.

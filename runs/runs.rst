@@ -2,7 +2,8 @@ Runs
 ====
 
 The RTL was frozen at commit ca21059 (run r07) and changed twice after, at
-commit 7153414 (run r09) and commit 7a86761 (run r13). Each row is one run of the flow, at SS with the specification's uncertainty and
+commit 7153414 (run r09) and commit 7a86761 (run r13). Release 1.2 changes it
+by the patch in ``eco/`` (runs r21 to r24), applied to a copy. Each row is one run of the flow, at SS with the specification's uncertainty and
 5% derates unless the stage says otherwise. Slack is in ps and area is the
 standard-cell area from the stage's own report. A record of each run that
 decided something is beside this file. ``signoff.csv`` is generated: the
@@ -272,3 +273,43 @@ holds later runs within 2% of it.
      - 0 beyond stock classes (sign-off)
      - 15,629 (51%)
      - r20
+   * - r21
+     - credit status patch
+     - trial synthesis and cone comparison
+     - -0.7 (synthesis)
+     - -1.4
+     - n/a
+     - n/a
+     - n/a
+     - 614 cells to add
+     - r21
+   * - r22
+     - credit status patch
+     - ECO on release 1.1's database to GDS (five attempts)
+     - +75.6 (flow)
+     - 0
+     - +7.8 at FF (flow)
+     - 0
+     - 0 (router)
+     - 766 cells added, 25 removed
+     - r22
+   * - r23
+     - credit status patch
+     - clean checkout, both levels to GDS, whole sign-off of each with ``--record``
+     - +95.3 (sign-off)
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 766 cells added, 25 removed (51.2%)
+     - r23
+   * - r24
+     - credit status patch
+     - release sign-off of release 1.2 on the r23 layout
+     - +95.3 (sign-off)
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 766 cells added, 25 removed (51.2%)
+     - r24
