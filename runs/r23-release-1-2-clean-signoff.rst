@@ -158,7 +158,7 @@ and the sign-off's own figure is not the specification's analysis.
 
 Not run here: ``make drc-windows``, which needs a reference layout and stays
 outside ``make signoff`` (its failure on release 1.1 is listed in the
-README); the CI script as a whole on this commit (its new step, the ECO
-configuration's lock, design and bench, passed alone from a clean clone in
-2 minutes).
+README). CI (``.ci/run``) ran from a clean clone of commit 737f527 with an
+empty HOME and passed 14 of 14 steps in 988 s, the new step with the ECO
+configuration's lock, design and bench (113 s) among them.
 
