@@ -1,17 +1,15 @@
 # Manganese-FE cell-switch tile
 #
 # make ci        what CI runs on every landing
-# make signoff   both levels (release 1.1 and its ECO, release 1.2) from a clean
-#                checkout to GDS, then the sign-off and the own checks on each
+# make signoff   from a clean checkout to GDS and views, then the whole
+#                sign-off and every own check on the layout
 # make model     the protocol models (outside CI)
 
 SHELL := /bin/bash
 DESC_DEPTH ?= 3
 SIGNOFF_CONFIG := signoff/mfe_tile.toml
-ECO_SIGNOFF_CONFIG := signoff/mfe_tile_eco1.toml
 
-.PHONY: all ci lint selftest scan-ci signoff-ci signoff-eco-ci signoff-early signoff own-checks eco-own-checks \
-	eco-picture release-signoff
+.PHONY: all ci lint selftest scan-ci signoff-ci signoff-early signoff own-checks release-signoff
 
 all: synth place
 
@@ -24,29 +22,6 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/views.mk
 include model/model.mk
-include tools/eco.mk
-
-# Release 1.2: the patch of eco/ applied to a copy of the RTL, the testbench
-# and the design description, whose paths then point into the copy
-ECO_PATCH := eco/credit_status.patch
-ECO_SOURCE := build/eco1/src
-
-.PHONY: eco-source
-
-eco-source: build/eco1/design.json
-
-build/eco1/design.json: $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv tb/*/*.v) FORCE
-	@mkdir -p $(ECO_SOURCE).new
-	@rm -rf $(ECO_SOURCE).new/* && cp -r rtl tb design.json $(ECO_SOURCE).new/
-	@patch -s -d $(ECO_SOURCE).new -p1 --no-backup-if-mismatch < $(ECO_PATCH)
-	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
-		design["files"] = [prefix + f for f in design["files"]]; \
-		design["bench"]["files"] = [prefix + f for f in design["bench"]["files"]]; \
-		design["model"] = prefix + design["model"]; \
-		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SOURCE).new/design.json $(ECO_SOURCE) $@.new
-	@if [ -d $(ECO_SOURCE) ] && diff -r -q $(ECO_SOURCE) $(ECO_SOURCE).new > /dev/null && cmp -s $@ $@.new; then \
-		rm -rf $(ECO_SOURCE).new $@.new; \
-	else rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE) && mv $@.new $@ && echo "eco source: patch applied"; fi
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module mfe_tile $(RTL_FILES) tb/macros/*.v tb/cells/*.v
@@ -71,14 +46,10 @@ signoff-ci:
 	signoff lock
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
-# the patched testbench on the patched RTL
-signoff-eco-ci: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco_ci
-
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_gpl.def -j 4 --out build/signoff/early
 
-ci: selftest signoff-ci signoff-eco-ci synth reset-tree layout-ci rail-ends-ci scan-ci equiv equiv-points-fails formal-mutants formal-mutants-fails signoff-early reset-x
+ci: selftest signoff-ci synth reset-tree layout-ci rail-ends-ci scan-ci equiv equiv-points-fails formal-mutants formal-mutants-fails signoff-early reset-x
 
 # Static IR drop with the specification's macro power (2.0 and 1.5 mW), at
 # the sign-off's feed points and with the sign-off's per-instance power of the
@@ -234,62 +205,45 @@ own-checks: layout-checks scan-sim
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_DIR=$(CHECKS_DIR)/reset_x_final
 	$(MAKE) --no-print-directory reset-tree RESET_TREE_NETLIST=$(LAYOUT_DIR)/final.v
 
-# The same on the ECO's layout, with the patched RTL, in folders of its own.
-# Its scan chains are checked against the lengths that the patch stage logs.
-ECO_CHECKS = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_GDS=eco-gds CHECKS_DIR=build/checks/eco1 SCAN_LAYOUT_DIR=$(ECO_LAYOUT) \
-	SCAN_STITCH_LOG=$(ECO_LAYOUT)/logs/eco1_patch.log \
-	RESET_X_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("build/eco1/design.json"))["files"]))')" \
-	RESET_X_NETLIST=$(ECO_NETLIST) IR_CHECK_DIR=build/checks/eco1/ir IR_CORRELATE_DIR=build/checks/eco1/ir_correlate \
-	IR_POWER_TABLE=build/signoff/mfe_tile_eco1/power/instances.tsv IR_SIGNOFF_DIR=build/signoff/mfe_tile_eco1/ir \
-	RAIL_END_DIR=build/checks/eco1/rail_ends VIEW_DIR=build/eco1/views VIEW_CHECK_DIR=build/eco1/views_check \
-	HOLD_CORRELATION_DIR=build/checks/eco1/hold_correlation \
-	HOLD_SIGNOFF_TABLE=build/signoff/mfe_tile_eco1/timing/func/FF/sta.tsv
-
-eco-own-checks:
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
-
-# the ECO layout, with the cells that it added in black
-eco-picture: eco-gds
-	python3 scripts/layout_picture.py --def $(ECO_LAYOUT)/final.def --lef $(LAYOUT_LEFS) \
-		--added-since $(LAYOUT_DIR)/final.def --out doc/mfe_tile_eco1_layout.png > $(ECO_LAYOUT)/logs/picture.log 2>&1 \
-		|| { tail -n 20 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
-	tail -n 1 $(ECO_LAYOUT)/logs/picture.log
-
 # From a clean checkout to GDS and views, then the sign-off, recorded in
-# runs/signoff.csv, the own checks and the view checks. The feed points are
-# written again from the new layout, and the file is unchanged when the
+# runs/signoff.csv, and every own check with its bad input. The feed points
+# are written again from the new layout, and the file is unchanged when the
 # layout is. The own IR check at the specification's macro power and its
-# correlation with the sign-off's analysis run last, on the sign-off's
-# power table and voltages.
+# correlation with the sign-off's analysis run after the sign-off, on its
+# power table and voltages, as does the hold correlation on its FF table.
 #
-# Both levels are signed off side by side, seven threads each. Release 1.1's
-# DEF must keep its checksum, so that the ECO starts from the released layout.
-RELEASE_1_1_DEF_SHA256 := ab8cf0821b36416bdc74c863549102f0112072cbd63151b74bb9a35ea63ed557
+# The sign-off takes SIGNOFF_THREADS threads; scripts/peak_memory.py samples
+# the memory of its process tree and of the machine and writes the peaks to
+# build/signoff_memory.txt.
+SIGNOFF_THREADS ?= 8
 
-signoff: tech synth gds views eco-gds
-	echo "$(RELEASE_1_1_DEF_SHA256)  $(LAYOUT_DIR)/final.def" | sha256sum -c
-	$(MAKE) --no-print-directory views $(ECO_CHECKS)
+signoff: tech synth gds views
 	$(MAKE) --no-print-directory power-sources
-	python3 scripts/power_sources.py $(ECO_LAYOUT)/final.def $(ECO_SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) -j 7 --record > build/signoff_mfe_tile.log 2>&1 & first=$$!; \
-	sleep 60; signoff run $(ECO_SIGNOFF_CONFIG) -j 7 --record > build/signoff_mfe_tile_eco1.log 2>&1 & second=$$!; \
-	wait $$first; echo "$$?" > build/signoff_mfe_tile.status; wait $$second; echo "$$?" > build/signoff_mfe_tile_eco1.status; \
-	tail -n 1 build/signoff_mfe_tile.log build/signoff_mfe_tile_eco1.log
-	$(MAKE) -k --no-print-directory signoff-own-1.1 signoff-own-eco1; status=$$?; \
-	echo "sign-off exit status: mfe_tile $$(cat build/signoff_mfe_tile.status), mfe_tile_eco1 $$(cat build/signoff_mfe_tile_eco1.status)"; \
-	[ "$$(cat build/signoff_mfe_tile.status)" = 0 ] && [ "$$(cat build/signoff_mfe_tile_eco1.status)" = 0 ] && [ $$status -eq 0 ]
+	python3 scripts/peak_memory.py --out build/signoff_memory.txt -- \
+		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record > build/signoff_mfe_tile.log 2>&1; \
+		echo "$$?" > build/signoff_mfe_tile.status
+	tail -n 1 build/signoff_mfe_tile.log
+	cat build/signoff_memory.txt
+	$(MAKE) -k --no-print-directory signoff-own; status=$$?; \
+	echo "sign-off exit status $$(cat build/signoff_mfe_tile.status), own checks exit status $$status"; \
+	[ "$$(cat build/signoff_mfe_tile.status)" = 0 ] && [ $$status -eq 0 ]
 
-# Release 1.2 must keep release 1.1's pins: the ECO's LEF against the
-# release's, shape by shape. A copy with one pin moved must fail for it.
+# The pins of the layout's LEF against a LEF of another release, built from
+# that release's commit into a folder of its own (LEF_PINS_REFERENCE), shape
+# by shape. A copy with one pin moved must fail for it.
+LEF_PINS_REFERENCE ?=
+
 .PHONY: lef-pins lef-pins-fails
 
 lef-pins:
-	python3 scripts/compare_lef_pins.py $(VIEW_DIR)/mfe_tile.lef build/eco1/views/mfe_tile.lef
+	@test -n "$(LEF_PINS_REFERENCE)" || { echo "lef-pins: give LEF_PINS_REFERENCE"; exit 1; }
+	python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(VIEW_DIR)/mfe_tile.lef
 
 lef-pins-fails:
+	@test -n "$(LEF_PINS_REFERENCE)" || { echo "lef-pins-fails: give LEF_PINS_REFERENCE"; exit 1; }
 	mkdir -p build/checks/lef_pins
-	python3 tests/cases/lef_pin_moved.py build/eco1/views/mfe_tile.lef build/checks/lef_pins/moved.lef 'tx_valid[3]'
-	@if python3 scripts/compare_lef_pins.py $(VIEW_DIR)/mfe_tile.lef build/checks/lef_pins/moved.lef \
+	python3 tests/cases/lef_pin_moved.py $(VIEW_DIR)/mfe_tile.lef build/checks/lef_pins/moved.lef 'tx_valid[3]'
+	@if python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) build/checks/lef_pins/moved.lef \
 		> build/checks/lef_pins/moved.log; then echo "compare_lef_pins passed a moved pin"; exit 1; \
 	elif grep -q '^FAIL pin tx_valid\[3\]: shapes not equal' build/checks/lef_pins/moved.log \
 		&& grep -q 'differ in 1 places$$' build/checks/lef_pins/moved.log; then \
@@ -298,7 +252,7 @@ lef-pins-fails:
 
 # Hold at FF endpoint by endpoint, the flow's own timing of the final DEF
 # and SPEF against the sign-off's table of the same layout. It measures the
-# gap that the timing ECO's hold margin must cover near the margin.
+# gap that the flow's hold margin must cover near the margin.
 HOLD_CORRELATION_DIR ?= build/checks/hold_correlation
 HOLD_SIGNOFF_TABLE ?= build/signoff/mfe_tile/timing/func/FF/sta.tsv
 
@@ -313,33 +267,25 @@ hold-correlation:
 	python3 scripts/hold_correlation.py --own $(HOLD_CORRELATION_DIR)/own_ff.rpt --signoff $(HOLD_SIGNOFF_TABLE) \
 		| tee $(HOLD_CORRELATION_DIR)/correlation.txt
 
-# The own checks of each level after its sign-off, each failing alone
-ECO_RTL_LIST = $$(python3 -c 'import json; print(" ".join(f for f in json.load(open("build/eco1/design.json"))["files"] if "/rtl/" in f))')
+# The own checks after the sign-off, each group failing alone
+.PHONY: signoff-own own-layout own-fails own-views own-ir own-hold
 
-.PHONY: signoff-own-1.1 signoff-own-eco1 own-1.1-checks own-1.1-fails own-1.1-views own-1.1-ir \
-	own-eco1-checks own-eco1-views own-eco1-ir
+signoff-own: own-layout own-fails own-views own-ir own-hold
 
-signoff-own-1.1: own-1.1-checks own-1.1-fails own-1.1-views own-1.1-ir
-signoff-own-eco1: own-eco1-checks own-eco1-views own-eco1-ir
-
-own-1.1-checks:
+own-layout:
 	$(MAKE) --no-print-directory own-checks
-own-1.1-fails:
-	$(MAKE) --no-print-directory layout-checks-fail rail-ends-fails ir-check-fails views-check-fails
-own-1.1-views:
+own-fails:
+	$(MAKE) --no-print-directory layout-checks-fail rail-ends-fails ir-check-fails views-check-fails \
+		spare-check-fails scan-sim-fails hold-classes-fails
+own-views:
 	$(MAKE) --no-print-directory views-check
-own-1.1-ir:
+own-ir:
 	$(MAKE) --no-print-directory ir-check
 	$(MAKE) --no-print-directory ir-correlate ir-correlate-fails
-own-eco1-checks:
-	$(MAKE) --no-print-directory eco-own-checks
-own-eco1-views:
-	$(MAKE) --no-print-directory views-check $(ECO_CHECKS) RTL_FILES="$(ECO_RTL_LIST)"
-	$(MAKE) --no-print-directory lef-pins lef-pins-fails
-own-eco1-ir:
-	$(MAKE) --no-print-directory ir-check $(ECO_CHECKS)
-	$(MAKE) --no-print-directory ir-correlate $(ECO_CHECKS)
+own-hold:
+	$(MAKE) --no-print-directory hold-classes
+	$(MAKE) --no-print-directory hold-correlation
 
-# Release 1.2's release run, whose bars allow nothing open
-release-signoff: eco-gds
-	signoff run $(ECO_SIGNOFF_CONFIG) --release -j 6 --out build/signoff/release_eco1
+# The release run, whose bars allow nothing open
+release-signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release

@@ -20,6 +20,11 @@ module mfe_allocator #(
   input  logic [15:0]                     credit_return,
   output logic [16*4-1:0]                 credit_count,
 
+  // credit status registers
+  input  logic [3:0]                      status_select,
+  input  logic                            status_write,
+  output logic [7:0]                      status_data,
+
   // grants by input
   output logic [15:0]                     input_grant,
   output logic [16*3-1:0]                 input_grant_slot,
@@ -190,6 +195,31 @@ module mfe_allocator #(
     assign credit_count[4*o +: 4] = credit[o];
     assign output_select[16*o +: 16] = select[o];
   end
+
+  // Credit status. Each mark follows the counter itself, which resets to 8, and
+  // takes the lower of itself and the count at every edge. A write sets it to
+  // the count instead. A read takes the lower of the mark and the count, so
+  // that it includes the count it returns. The marks and the read multiplexer
+  // only load the counters, so the credit loop keeps its one cycle.
+  logic [3:0] credit_mark [16];
+  logic [3:0] status_count;
+  logic [3:0] status_mark;
+
+  for (genvar o = 0; o < 16; o++) begin : g_credit_mark
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        credit_mark[o] <= OUT_CREDITS;
+      end else if (status_write && (status_select == 4'(o))) begin
+        credit_mark[o] <= credit[o];
+      end else if (credit[o] < credit_mark[o]) begin
+        credit_mark[o] <= credit[o];
+      end
+    end
+  end
+
+  assign status_count = credit[status_select];
+  assign status_mark = (status_count < credit_mark[status_select]) ? status_count : credit_mark[status_select];
+  assign status_data = {status_mark, status_count};
 
   // oldest descriptor's outputs
   for (genvar i = 0; i < 16; i++) begin : g_head

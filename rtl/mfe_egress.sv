@@ -24,6 +24,11 @@ module mfe_egress #(
   // output credits for link choice
   output logic [16*4-1:0]     credit_count,
 
+  // credit status registers
+  input  logic [3:0]          credit_select,
+  input  logic                credit_write,
+  output logic [7:0]          credit_status,
+
   // buffer read ports
   output logic [7:0]          buf_read_enable,
   output logic [8*7-1:0]      buf_read_address,
@@ -101,6 +106,9 @@ module mfe_egress #(
     .entry_residual      (entry_residual),
     .credit_return       (credit_return),
     .credit_count        (credit_count),
+    .status_select       (credit_select),
+    .status_write        (credit_write),
+    .status_data         (credit_status),
     .input_grant         (input_grant),
     .input_grant_slot    (input_grant_slot),
     .input_grant_entry   (input_grant_entry),

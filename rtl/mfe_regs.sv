@@ -18,6 +18,8 @@ module mfe_regs #(
   output logic         core_ack,
   output logic [2:0]   core_response_status,
   output logic [15:0]  core_response_data,
+  output logic         core_response_credit_hit,
+  output logic [7:0]   core_response_credit,
 
   // group table
   output logic         table_request,
@@ -35,6 +37,11 @@ module mfe_regs #(
   output logic [15:0]  reach_mask,
   output logic [15:0]  reach_data,
   input  logic [255:0] reach_map,
+
+  // credit status, read and marked at the allocator
+  output logic [3:0]   credit_select,
+  output logic         credit_write,
+  input  logic [7:0]   credit_status,
 
   // error events
   input  logic         event_header_error,
@@ -137,15 +144,19 @@ module mfe_regs #(
   logic is_reach;
   logic is_counter;
   logic is_info;
+  logic is_credit;
   logic bad_address;
 
   assign is_group = (access_address[15:12] == 4'h0);
   assign is_reach = (access_address[15:4] == 12'h100);
   assign is_counter = (access_address[15:3] == 13'h0220) && (access_address[2:0] < 3'(COUNTERS));
   assign is_info = (access_address == 16'h1200);
+  assign is_credit = (access_address[15:4] == 12'h130);
   assign bad_address = !(is_group || is_reach || is_counter || (is_info && !access_write));
 
   assign reach_write = executing && is_reach && access_write;
+  assign credit_select = access_address[3:0];
+  assign credit_write = executing && is_credit && access_write;
   assign finish = (executing && !is_group) || (table_request && table_done);
 
   // handshake
@@ -254,6 +265,15 @@ module mfe_regs #(
     if (finish) begin
       core_response_status <= bad_address ? STATUS_BAD_ADDRESS : STATUS_OK;
       core_response_data <= (access_write || bad_address) ? 16'h0000 : read_data;
+    end
+  end
+
+  // CREDIT has a response of its own. The response above answers it
+  // BAD_ADDRESS with data 0, and the ring node replaces that with these.
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      core_response_credit_hit <= is_credit;
+      core_response_credit <= (is_credit && !access_write) ? credit_status : 8'h00;
     end
   end
 

@@ -20,9 +20,12 @@ module mfe_ring_node (
   output logic [63:0] ring_request_frame,
   input  logic        core_ack,
   input  logic [2:0]  core_response_status,
-  input  logic [15:0] core_response_data
+  input  logic [15:0] core_response_data,
+  input  logic        core_response_credit_hit,
+  input  logic [7:0]  core_response_credit
 );
 
+  localparam logic [2:0] STATUS_OK = 3'd0;
   localparam logic [2:0] STATUS_CORE_RESET = 3'd2;
 
   typedef enum logic [1:0] {
@@ -124,11 +127,17 @@ module mfe_ring_node (
   logic [2:0]  response_status;
   logic [15:0] response_data;
   logic [63:0] response_frame;
+  logic [2:0]  core_status;
+  logic [15:0] core_data;
+
+  // A CREDIT access answers OK, with its count and mark for a read.
+  assign core_status = core_response_credit_hit ? STATUS_OK : core_response_status;
+  assign core_data = core_response_data | {4'h0, core_response_credit[7:4], 4'h0, core_response_credit[3:0]};
 
   always_ff @(posedge clk) begin
     if ((state == HELD) && answer_ready) begin
-      response_status <= ring_request ? core_response_status : STATUS_CORE_RESET;
-      response_data <= ring_request ? core_response_data : 16'h0000;
+      response_status <= ring_request ? core_status : STATUS_CORE_RESET;
+      response_data <= ring_request ? core_data : 16'h0000;
     end
   end
 

@@ -76,6 +76,13 @@ module mfe_tile #(
   logic [16*3-1:0]  slot_free_index;
   logic [16*4-1:0]  credit_count;
 
+  // register block to the allocator's credit status
+  logic [3:0]       credit_select;
+  logic             credit_write;
+  logic [7:0]       credit_status;
+  logic             core_response_credit_hit;
+  logic [7:0]       core_response_credit;
+
   // register block to ingress
   logic             table_request;
   logic             table_write;
@@ -178,6 +185,9 @@ module mfe_tile #(
     .slot_free_index  (slot_free_index),
     .slot_word_count  (slot_word_count),
     .credit_count     (credit_count),
+    .credit_select    (credit_select),
+    .credit_write     (credit_write),
+    .credit_status    (credit_status),
     .buf_read_enable  (buf_read_enable),
     .buf_read_address (buf_read_address),
     .buf_read_data    (buf_read_data),
@@ -198,6 +208,8 @@ module mfe_tile #(
     .core_ack              (core_ack),
     .core_response_status  (core_response_status),
     .core_response_data    (core_response_data),
+    .core_response_credit_hit (core_response_credit_hit),
+    .core_response_credit  (core_response_credit),
     .table_request         (table_request),
     .table_write           (table_write),
     .table_group           (table_group),
@@ -211,6 +223,9 @@ module mfe_tile #(
     .reach_mask            (reach_mask),
     .reach_data            (reach_data),
     .reach_map             (reach_map),
+    .credit_select         (credit_select),
+    .credit_write          (credit_write),
+    .credit_status         (credit_status),
     .event_header_error    (event_header_error),
     .event_bad_destination (event_bad_destination),
     .event_empty_cell      (event_empty_cell),
@@ -232,7 +247,9 @@ module mfe_tile #(
     .ring_request_frame   (ring_request_frame),
     .core_ack             (core_ack),
     .core_response_status (core_response_status),
-    .core_response_data   (core_response_data)
+    .core_response_data   (core_response_data),
+    .core_response_credit_hit (core_response_credit_hit),
+    .core_response_credit (core_response_credit)
   );
 
   // Scan chains are stitched in the layout; the RTL holds the ports only.
