@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Hold buffers of a routed netlist, sorted by the endpoints that their chains feed."""
+"""Hold buffers of a routed netlist, each counted once, in the class of the first endpoint that it feeds."""
 import argparse
 import glob
 import gzip
 import os
 import re
-import statistics
 import sys
 from collections import defaultdict
 
@@ -24,10 +23,11 @@ CLASSES = [
     "SRAM enable",
     "flop D",
     "output port",
+    "clock gate",
     "from input port",
-    "mixed",
     "other",
 ]
+ENDPOINT_CLASSES = {"SRAM address", "SRAM data", "SRAM enable", "flop D", "output port", "clock gate"}
 LIBRARY_GLOBS = [
     "asap7sc7p5t_*_LVT_SS_nldm_2*.lib*",
     "asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*",
@@ -316,7 +316,11 @@ class Design:
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
-        self.output_nets = {self.find(bit) for bit, kind in ports.items() if kind == "output"}
+        self.output_ports = defaultdict(list)
+        for bit, kind in ports.items():
+            if kind == "output":
+                self.output_ports[self.find(bit)].append(bit)
+        self.output_nets = set(self.output_ports)
         self.input_nets = {self.find(bit) for bit, kind in ports.items() if kind == "input"}
 
     def find(self, net):
@@ -351,6 +355,12 @@ def is_hold(name):
     return HOLD_BUFFER.match(name) is not None
 
 
+def is_buffer(design, name):
+    master, pins = design.instances[name]
+    return (BUFFER_MASTER.match(master) is not None and master in design.library
+            and pins.get("A") is not None and len(design.output_nets_of(name)) == 1)
+
+
 def endpoint_kind(design, name, pin):
     base = pin.split("[")[0]
     if design.is_sram(name):
@@ -369,39 +379,51 @@ def endpoint_kind(design, name, pin):
     return None
 
 
-def endpoints_from(design, net, depth_limit, seen):
-    """Timing endpoints that a net reaches through combinational cells, with the cells passed."""
-    found = set()
-    frontier = [(net, 0)]
-    while frontier:
-        current, depth = frontier.pop()
-        if current in seen:
-            continue
-        seen.add(current)
-        if current in design.output_nets:
-            found.add(("port", current, "output port", depth))
-        for name, pin in design.loads.get(current, []):
+def loads_in_order(design, net):
+    loads = [(name, pin) for name, pin in design.loads.get(net, [])]
+    loads += [(port, "") for port in design.output_ports.get(net, [])]
+    return sorted(loads)
+
+
+def first_endpoint(design, buffer, depth_limit):
+    """First endpoint behind a hold buffer, as (instance or port, pin, kind, logic cells passed)."""
+    seen = set()
+
+    def walk(net, depth, beyond):
+        if net in seen:
+            return None
+        seen.add(net)
+        for name, pin in loads_in_order(design, net):
+            if not pin:
+                return name, "", "output port", depth
             if is_hold(name):
-                # Past logic, another chain passes the path on unchanged. At depth 0 it is
-                # a member of this chain, whose outputs are followed on their own.
-                if depth > 0:
-                    for output in design.output_nets_of(name):
-                        frontier.append((output, depth))
+                for output in design.output_nets_of(name):
+                    found = walk(output, depth, beyond)
+                    if found:
+                        return found
                 continue
             kind = endpoint_kind(design, name, pin)
             if kind is not None:
-                found.add((name, pin, kind, depth))
-            elif depth < depth_limit:
-                for output in design.output_nets_of(name):
-                    frontier.append((output, depth + 1))
-            else:
-                found.add((name, pin, "deep logic", depth))
-    return found
+                return name, pin, kind, depth
+            beyond.extend(design.output_nets_of(name))
+        return None
+
+    # Logic is crossed only when no endpoint lies behind fewer logic cells.
+    frontier = design.output_nets_of(buffer)
+    for depth in range(depth_limit + 1):
+        beyond = []
+        for net in frontier:
+            found = walk(net, depth, beyond)
+            if found:
+                return found
+        frontier = beyond
+    return None, "", f"no endpoint within {depth_limit} logic cells", depth_limit
 
 
 def source_of(design, net):
     """The launch point of a net, looking back through buffers, inverters and the scan-out gate."""
-    for _ in range(64):
+    passed = set()
+    while True:
         if net in design.input_nets:
             return "input port", net
         driver = design.drivers.get(net)
@@ -413,11 +435,12 @@ def source_of(design, net):
             return "flop", name
         if design.is_sram(name):
             return "SRAM", name
-        if BUFFER_MASTER.match(master) or INVERTER_MASTER.match(master) or name.startswith("scan_out_gate_"):
-            net = design.input_net(name, "A")
-            continue
-        return "logic", name
-    return "logic", net
+        if not (BUFFER_MASTER.match(master) or INVERTER_MASTER.match(master) or name.startswith("scan_out_gate_")):
+            return "logic", name
+        if name in passed:
+            raise NetlistError(f"{name} lies in a loop of buffers")
+        passed.add(name)
+        net = design.input_net(name, "A")
 
 
 def logic_depth(design, net, limit):
@@ -450,52 +473,27 @@ def logic_depth(design, net, limit):
     return None
 
 
-def chains_of(design):
-    """Hold buffer chains: each head with every hold buffer that it feeds."""
-    holds = [name for name in design.instances if is_hold(name)]
-    chains = []
-    for name in holds:
-        driver = design.drivers.get(design.input_net(name, "A"))
-        if driver is not None and is_hold(driver[0]):
-            continue
-        members = []
-        stack = [name]
-        while stack:
-            current = stack.pop()
-            members.append(current)
-            for output in design.output_nets_of(current):
-                for load, _ in design.loads.get(output, []):
-                    if is_hold(load):
-                        stack.append(load)
-        chains.append((name, members))
-    covered = sum(len(members) for _, members in chains)
-    if covered != len(holds):
-        raise NetlistError(f"{len(holds) - covered} hold buffers lie in a loop of hold buffers")
-    return chains
-
-
-def classify(design, head, members, depth_limit):
-    """Class of a chain, by the endpoints that it feeds directly, else by those behind logic."""
-    source_kind, source = source_of(design, design.input_net(head, "A"))
-    reached = set()
-    seen = set()
-    for member in members:
-        for output in design.output_nets_of(member):
-            reached |= endpoints_from(design, output, depth_limit, seen)
-    direct = {entry for entry in reached if entry[3] == 0}
-    deciding = direct or reached
-    kinds = {kind for _, _, kind, _ in deciding}
+def classify(design, buffer, depth_limit):
+    source_kind, source = source_of(design, design.input_net(buffer, "A"))
+    endpoint = first_endpoint(design, buffer, depth_limit)
+    kind = endpoint[2]
     if source_kind == "input port":
         label = "from input port"
-    elif kinds == {"scan SI"}:
+    elif kind == "scan SI":
         label = "scan hop" if source_kind == "flop" else "other"
-    elif len(kinds) == 1 and next(iter(kinds)) in ("SRAM address", "SRAM data", "SRAM enable", "flop D", "output port"):
-        label = next(iter(kinds))
-    elif len(kinds) > 1:
-        label = "mixed"
+    elif kind in ENDPOINT_CLASSES:
+        label = kind
     else:
         label = "other"
-    return label, (source_kind, source), deciding, bool(direct)
+    return label, (source_kind, source), endpoint
+
+
+def parse_limit(text):
+    label, separator, value = text.rpartition("=")
+    label = label.strip()
+    if not separator or label not in CLASSES or not value.strip().isdigit():
+        raise ValueError(f"--limit {text!r}: expected CLASS=N with CLASS one of {', '.join(CLASSES)}")
+    return label, int(value)
 
 
 def main():
@@ -503,9 +501,20 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                               "platforms/asap7/lib/NLDM"))
-    parser.add_argument("--depth", type=int, default=4, help="combinational cells followed past a chain")
-    parser.add_argument("--list", help="write one line per chain to this file")
+    parser.add_argument("--depth", type=int, default=4, help="logic cells followed to find an endpoint")
+    parser.add_argument("--limit", action="append", default=[], metavar="CLASS=N",
+                        help="most hold buffers allowed in a class (repeatable)")
+    parser.add_argument("--list", help="write one line per hold buffer to this file")
     arguments = parser.parse_args()
+
+    limits = {}
+    for text in arguments.limit:
+        try:
+            label, value = parse_limit(text)
+        except ValueError as error:
+            print(f"FAIL: {error}")
+            return 2
+        limits[label] = value
 
     paths = []
     for pattern in LIBRARY_GLOBS:
@@ -516,89 +525,81 @@ def main():
         paths.extend(found)
     library = read_liberty(paths)
 
+    buffers = defaultdict(int)
+    area = defaultdict(float)
+    behind_logic = defaultdict(int)
+    endpoint_sets = defaultdict(set)
+    depths = defaultdict(lambda: defaultdict(int))
+    sources = defaultdict(lambda: defaultdict(int))
+    other_kinds = defaultdict(int)
+    port_groups = defaultdict(int)
+    masters = defaultdict(int)
+    unclassed = []
+    rows = []
     try:
         ports, instances, aliases = read_netlist(arguments.netlist)
         design = Design(ports, instances, aliases, library)
-        chains = chains_of(design)
-    except (NetlistError, OSError) as error:
+        holds = sorted((name for name in instances if is_hold(name)), key=lambda name: int(name[4:]))
+        for buffer in holds:
+            if not is_buffer(design, buffer):
+                unclassed.append(buffer)
+                continue
+            label, (source_kind, source), (name, pin, kind, depth) = classify(design, buffer, arguments.depth)
+            buffers[label] += 1
+            area[label] += design.cell(buffer)["area"]
+            behind_logic[label] += 1 if depth > 0 else 0
+            masters[design.master(buffer)] += 1
+            sources[label][source_kind] += 1
+            if name is not None:
+                endpoint_sets[label].add((name, pin))
+            if label == "from input port":
+                port_groups[(source.split("[")[0], kind)] += 1
+            elif label == "other":
+                other_kinds[f"{kind} from {source_kind}" if kind == "scan SI" else kind] += 1
+            endpoint = "none" if name is None else f"{name}/{pin}" if pin else name
+            rows.append((buffer, label, source_kind, source, endpoint, kind, depth))
+    except (NetlistError, OSError, RecursionError) as error:
         print(f"FAIL: {arguments.netlist}: {error}")
         return 1
-
-    buffers = defaultdict(int)
-    area = defaultdict(float)
-    chain_count = defaultdict(int)
-    behind_logic = defaultdict(int)
-    endpoint_sets = defaultdict(set)
-    lengths = defaultdict(list)
-    depths = defaultdict(lambda: defaultdict(int))
-    sources = defaultdict(lambda: defaultdict(int))
-    mixed_kinds = defaultdict(int)
-    port_groups = defaultdict(lambda: [0, 0])
-    rows = []
-    for head, members in chains:
-        label, (source_kind, source), endpoints, direct = classify(design, head, members, arguments.depth)
-        if label == "from input port":
-            kinds = "+".join(sorted({kind for _, _, kind, _ in endpoints})) or "none"
-            port_groups[(source.split("[")[0], kinds)][0] += 1
-            port_groups[(source.split("[")[0], kinds)][1] += len(members)
-        buffers[label] += len(members)
-        area[label] += sum(design.cell(member)["area"] for member in members)
-        chain_count[label] += 1
-        behind_logic[label] += 0 if direct else 1
-        endpoint_sets[label] |= {(name, pin) for name, pin, _, _ in endpoints}
-        lengths[label].append(len(members))
-        sources[label][source_kind] += 1
-        if label == "mixed":
-            mixed_kinds[" + ".join(sorted({kind for _, _, kind, _ in endpoints}))] += 1
-        rows.append((head, label, source_kind, len(members),
-                     " ".join(sorted(f"{name}/{pin}" for name, pin, _, _ in endpoints))))
 
     # logic between the launch point and each endpoint, hold buffers left out
     for label in CLASSES:
         if label in ("scan hop", "from input port"):
             continue
         for name, pin in endpoint_sets[label]:
-            if name == "port":
+            if not pin:
                 continue
             depth = logic_depth(design, design.input_net(name, pin), 12)
             depths[label]["over 12" if depth is None else depth] += 1
 
-    masters = defaultdict(int)
-    for head, members in chains:
-        for member in members:
-            masters[design.master(member)] += 1
     standard = [name for name, (master, _) in instances.items()
                 if master in library and not design.is_sram(name)]
     total_area = sum(library[instances[name][0]]["area"] for name in standard)
-    hold_total = sum(buffers.values())
-    hold_area = sum(area.values())
+    classed = sum(buffers.values())
+    hold_area = sum(library[instances[name][0]]["area"] for name in holds if instances[name][0] in library)
 
     print(f"Netlist {arguments.netlist}")
     print(f"Cells {len(standard)} (area {total_area:.1f} um2, taps and fillers left out), "
-          f"hold buffers {hold_total} ({100.0 * hold_total / max(1, len(standard)):.1f}%), "
+          f"hold buffers {len(holds)} ({100.0 * len(holds) / max(1, len(standard)):.1f}%), "
           f"area {hold_area:.1f} um2 ({100.0 * hold_area / max(1e-9, total_area):.1f}%)")
-    if hold_total == 0:
+    if not holds:
         print("No hold buffers: no instance is named holdN")
     else:
         print("Hold buffer masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
     print()
-    print(f"{'class':<18}{'chains':>8}{'buffers':>9}{'endpoints':>11}{'area um2':>10}{'share':>8}"
-          f"{'mean len':>10}{'max len':>9}{'via logic':>11}")
+    print(f"{'class':<18}{'buffers':>9}{'endpoints':>11}{'area um2':>10}{'share':>8}{'via logic':>11}")
     for label in CLASSES:
-        if chain_count[label] == 0:
-            continue
-        print(f"{label:<18}{chain_count[label]:>8}{buffers[label]:>9}{len(endpoint_sets[label]):>11}"
-              f"{area[label]:>10.1f}{100.0 * buffers[label] / max(1, hold_total):>7.1f}%"
-              f"{statistics.mean(lengths[label]):>10.1f}{max(lengths[label]):>9}{behind_logic[label]:>11}")
-    print(f"{'total':<18}{len(chains):>8}{hold_total:>9}{'':>11}{hold_area:>10.1f}")
+        print(f"{label:<18}{buffers[label]:>9}{len(endpoint_sets[label]):>11}{area[label]:>10.1f}"
+              f"{100.0 * buffers[label] / max(1, len(holds)):>7.1f}%{behind_logic[label]:>11}")
+    print(f"{'total':<18}{classed:>9}{'':>11}{sum(area.values()):>10.1f}")
     print()
     for label in CLASSES:
-        if chain_count[label]:
+        if buffers[label]:
             print(f"Sources of {label}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(sources[label].items())))
-    for kinds, count in sorted(mixed_kinds.items(), key=lambda item: -item[1]):
-        print(f"Mixed chains, {kinds}: {count}")
-    for (port, kinds), (count, members) in sorted(port_groups.items()):
-        print(f"Chains from input port {port} to {kinds}: {count} chains, {members} buffers")
+    for kind, count in sorted(other_kinds.items(), key=lambda item: (-item[1], item[0])):
+        print(f"Other, first endpoint {kind}: {count}")
+    for (port, kind), count in sorted(port_groups.items()):
+        print(f"From input port {port} to {kind}: {count}")
     for label in CLASSES:
         if depths[label]:
             print(f"Logic cells ahead of {label} endpoints: "
@@ -606,10 +607,27 @@ def main():
 
     if arguments.list:
         with open(arguments.list, "w") as handle:
-            handle.write("head\tclass\tsource\tbuffers\tendpoints\n")
+            handle.write("buffer\tclass\tsource kind\tsource\tfirst endpoint\tendpoint kind\tlogic cells\n")
             for row in rows:
                 handle.write("\t".join(str(field) for field in row) + "\n")
-    return 0
+
+    print()
+    failed = False
+    if classed == len(holds):
+        print(f"PASS classes add up: {classed} of {len(holds)} hold buffers")
+    else:
+        failed = True
+        named = ", ".join(f"{name} ({instances[name][0]})" for name in unclassed[:5])
+        print(f"FAIL classes add up to {classed} of {len(holds)} hold buffers, not buffers: {named}")
+    for label in CLASSES:
+        if label not in limits:
+            continue
+        if buffers[label] > limits[label]:
+            failed = True
+            print(f"FAIL {label}: {buffers[label]} hold buffers, above the limit of {limits[label]}")
+        else:
+            print(f"PASS {label}: {buffers[label]} hold buffers, limit {limits[label]}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
