@@ -19,6 +19,19 @@ LINKS = 16
 CORE_CHAINS = 16
 RING_CHAIN = 16
 LAYER_LIMIT = 7
+SPARE_MASTERS = {
+    "inv0": "INVx2_ASAP7_75t_L", "inv1": "INVx2_ASAP7_75t_L",
+    "nand0": "NAND2x1_ASAP7_75t_L", "nand1": "NAND2x1_ASAP7_75t_L",
+    "nor0": "NOR2x1_ASAP7_75t_L", "nor1": "NOR2x1_ASAP7_75t_L",
+    "aoi22": "AOI22x1_ASAP7_75t_L", "oai22": "OAI22x1_ASAP7_75t_L", "xor2": "XOR2x1_ASAP7_75t_L",
+    "buf": "BUFx4_ASAP7_75t_L", "flop": "SDFHx1_ASAP7_75t_L", "tielo": "TIELOx1_ASAP7_75t_L",
+}
+SPARE_GRID = 8
+SPARE_RING_GROUPS = 2
+SPARE_REACH = 20.0
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_(\w+)")
+# masters that need no spare nearby
+OUT_OF_REACH = ("TAPCELL", "FILLER", "DECAP")
 
 
 class Report:
@@ -171,6 +184,268 @@ TURNED_SIDE = {
 }
 
 
+class Connections:
+    """Pins and nets of the DEF, with pin directions from the LEF."""
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.pin_net = {}
+        self.net_loads = {}
+        self.port_net = {}
+        for net, connections in design["nets"].items():
+            for component, pin in connections:
+                if component == "PIN":
+                    self.port_net[clean(pin)] = net
+                else:
+                    self.pin_net[(component, pin)] = net
+                    self.net_loads.setdefault(net, []).append((component, pin))
+
+    def pins(self, component, direction):
+        master = self.masters[self.design["components"][component]["master"]]
+        return [pin for pin, data in master["pins"].items()
+                if data["direction"] == direction and data["use"] in ("SIGNAL", "CLOCK")]
+
+    def direction(self, component, pin):
+        master = self.masters[self.design["components"][component]["master"]]
+        return master["pins"].get(pin, {}).get("direction")
+
+    def driver(self, net):
+        """The port or the cell output that drives a net."""
+        for part, pin in self.design["nets"].get(net, []):
+            if part == "PIN" and self.design["pins"].get(clean(pin), {}).get("direction") == "INPUT":
+                return part, clean(pin)
+        outputs = [(part, pin) for part, pin in self.net_loads.get(net, []) if self.direction(part, pin) == "OUTPUT"]
+        return outputs[0] if len(outputs) == 1 else (None, None)
+
+    def single_input(self, component):
+        master = self.masters[self.design["components"][component]["master"]]
+        inputs = [pin for pin, data in master["pins"].items()
+                  if data["direction"] == "INPUT" and data["use"] == "SIGNAL"]
+        return inputs[0] if len(inputs) == 1 else None
+
+    def domain(self, component):
+        """The clock port at the root of a cell's CLK pin, through the clock tree."""
+        net = self.pin_net.get((component, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for part, pin in self.design["nets"][net] if part == "PIN"]
+            if ports:
+                return clean(ports[0])
+            drivers = [(part, pin) for part, pin in self.net_loads.get(net, []) if self.direction(part, pin) == "OUTPUT"]
+            if len(drivers) != 1:
+                return None
+            part = drivers[0][0]
+            net = self.pin_net.get((part, "CLK"), self.pin_net.get((part, "A")))
+        return None
+
+
+def trace_chains(connections, scan_flops):
+    """Members of each chain in shift order, or None where a chain is broken.
+
+    Chains are traced back from each scan output, through the buffers that
+    repair puts on long links.
+    """
+    chains = {}
+    taken = set()
+    for chain in range(CORE_CHAINS + 1):
+        net = connections.port_net.get(f"scan_out[{chain}]")
+        members = []
+        while True:
+            part, pin = connections.driver(net)
+            if part == "PIN":
+                if pin != f"scan_in[{chain}]":
+                    members = None
+                break
+            if part in scan_flops and pin == "QN" and part not in taken:
+                members.append(part)
+                taken.add(part)
+                net = connections.pin_net.get((part, "SI"))
+            elif part is not None and part not in scan_flops and connections.single_input(part):
+                net = connections.pin_net.get((part, connections.single_input(part)))
+            elif part is not None and part.startswith("scan_out_gate_"):
+                net = connections.pin_net.get((part, "A"))
+            else:
+                members = None
+                break
+        chains[chain] = list(reversed(members)) if members else None
+    return chains
+
+
+def cell_box(part, masters, dbu):
+    width, height = masters[part["master"]]["size"]
+    x, y, orientation = part["place"]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / dbu, y / dbu, x / dbu + width, y / dbu + height
+
+
+def box_centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def overlaps(box, other):
+    return box[0] < other[2] - 1e-3 and box[2] > other[0] + 1e-3 and box[1] < other[3] - 1e-3 and box[3] > other[1] + 1e-3
+
+
+def spare_groups(design):
+    """Spare cells by group (column, row) and kind, and the spare_* names that fit no group."""
+    groups = {}
+    strays = []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if not match or match.group(3) not in SPARE_MASTERS \
+                or int(match.group(1)) >= SPARE_GRID or int(match.group(2)) >= SPARE_GRID:
+            strays.append(name)
+            continue
+        groups.setdefault((int(match.group(1)), int(match.group(2))), {})[match.group(3)] = name
+    return groups, strays
+
+
+def group_centres(design, masters, groups):
+    """Mean of the cell centres of each group, in um."""
+    dbu = design["dbu"]
+    centres = {}
+    for group, cells in groups.items():
+        points = [box_centre(cell_box(design["components"][name], masters, dbu))
+                  for name in cells.values() if design["components"][name]["place"]]
+        if points:
+            centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    return centres
+
+
+def check_spares(report, design, masters, connections, macros, halo):
+    dbu = design["dbu"]
+    components = design["components"]
+    groups, strays = spare_groups(design)
+    label = {group: f"{group[0]}_{group[1]}" for group in groups}
+
+    # count by kind
+    kinds = {kind: sum(kind in cells for cells in groups.values()) for kind in SPARE_MASTERS}
+    total = sum(kinds.values())
+    short = sorted(label[group] for group, cells in groups.items() if len(cells) != len(SPARE_MASTERS))
+    wanted = SPARE_GRID * SPARE_GRID
+    off = [f"{kind} {count}" for kind, count in kinds.items() if count != wanted]
+    passed = not off and not strays and not short and len(groups) == wanted
+    report.result("spare count", passed,
+                  f"{total} spare cells in {len(groups)} groups"
+                  + (f", {wanted} of each of the {len(SPARE_MASTERS)} kinds" if not off else f", off {wanted}: {', '.join(off)}")
+                  + (f", {len(short)} groups incomplete, first {short[0]}" if short else "")
+                  + (f", {len(strays)} other spare_* cells, first {strays[0]}" if strays else ""))
+
+    # masters
+    wrong = sorted((name, components[name]["master"]) for cells in groups.values() for kind, name in cells.items()
+                   if components[name]["master"] != SPARE_MASTERS[kind])
+    report.result("spare masters", not wrong,
+                  f"{len(wrong)} spare cells on another master" + (f", first {wrong[0][0]} ({wrong[0][1]})" if wrong else ""))
+
+    # halos and pin-side zones
+    halo_x, halo_y, keepoff = halo
+    halos = [(x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y)
+             for x0, y0, x1, y1 in (macro["box"] for macro in macros.values())]
+    zones = []
+    unknown_sides = []
+    for name, macro in sorted(macros.items()):
+        x0, y0, x1, y1 = macro["box"]
+        if macro["pin_side"] == "E":
+            zones.append((x1 + halo_x, y0 - halo_y, x1 + halo_x + keepoff, y1 + halo_y))
+        elif macro["pin_side"] == "W":
+            zones.append((x0 - halo_x - keepoff, y0 - halo_y, x0 - halo_x, y1 + halo_y))
+        else:
+            unknown_sides.append(name)
+    in_halo, in_zone, unplaced = [], [], []
+    for cells in groups.values():
+        for name in cells.values():
+            if components[name]["place"] is None:
+                unplaced.append(name)
+                continue
+            box = cell_box(components[name], masters, dbu)
+            if any(overlaps(box, other) for other in halos):
+                in_halo.append(name)
+            elif any(overlaps(box, other) for other in zones):
+                in_zone.append(name)
+    faults = sorted(in_halo + in_zone + unplaced)
+    report.result("spare keep-outs", not faults and not unknown_sides,
+                  f"{len(in_halo)} spare cells in a macro halo, {len(in_zone)} in a pin-side zone, {len(unplaced)} unplaced"
+                  + (f", first {faults[0]}" if faults else "")
+                  + (f", no pin side known for {', '.join(unknown_sides)}" if unknown_sides else ""))
+
+    # clock domains; the ring groups are the nearest to the ring node
+    centres = group_centres(design, masters, groups)
+    ring_points = [box_centre(cell_box(part, masters, dbu)) for name, part in components.items()
+                   if name.startswith("u_ring_node.") and part["place"]]
+    flops = {group: cells["flop"] for group, cells in groups.items() if "flop" in cells and group in centres}
+    if not ring_points or not flops:
+        report.result("spare domains", False, f"{len(ring_points)} u_ring_node cells and {len(flops)} spare flops placed")
+    else:
+        ring_x = sum(x for x, _ in ring_points) / len(ring_points)
+        ring_y = sum(y for _, y in ring_points) / len(ring_points)
+        nearest = sorted((math.hypot(centres[group][0] - ring_x, centres[group][1] - ring_y), group) for group in flops)
+        ring_groups = {group for _, group in nearest[:SPARE_RING_GROUPS]}
+        domains = {group: connections.domain(flop) for group, flop in flops.items()}
+        astray = sorted(label[group] for group, domain in domains.items()
+                        if domain != ("ring_clk" if group in ring_groups else "core_clk"))
+        counts = {clock: sum(domain == clock for domain in domains.values()) for clock in ("core_clk", "ring_clk")}
+        near = ", ".join(f"{label[group]} {distance:.1f} um" for distance, group in nearest[:SPARE_RING_GROUPS + 1])
+        report.result("spare domains", not astray and counts["ring_clk"] == SPARE_RING_GROUPS,
+                      f"{counts['core_clk']} flops on core_clk, {counts['ring_clk']} on ring_clk; "
+                      f"groups nearest the ring node at ({ring_x:.1f}, {ring_y:.1f}) um: {near}"
+                      + (f"; {len(astray)} on the wrong clock, first group {astray[0]}" if astray else ""))
+
+    # reach from every standard cell to the nearest group
+    points = list(centres.items())
+    worst = (0.0, None, None, None)
+    beyond = 0
+    unplaced = 0
+    for name, part in components.items():
+        if name in macros or part["master"].startswith(OUT_OF_REACH):
+            continue
+        if part["place"] is None or not points:
+            unplaced += 1
+            continue
+        x, y = box_centre(cell_box(part, masters, dbu))
+        distance, group = min((math.hypot(x - gx, y - gy), group) for group, (gx, gy) in points)
+        if distance > SPARE_REACH:
+            beyond += 1
+        if distance > worst[0]:
+            worst = (distance, name, (x, y), group)
+    distance, name, where, group = worst
+    if name is None:
+        detail = "no cell measured"
+    else:
+        detail = (f"worst {distance:.2f} um (limit {SPARE_REACH:.0f}), {name} at ({where[0]:.2f}, {where[1]:.2f}) "
+                  f"from group {label[group]}, {beyond} cells beyond the limit")
+    report.result("spare reach", beyond == 0 and unplaced == 0 and name is not None,
+                  detail + (f", {unplaced} cells unplaced" if unplaced else ""))
+
+    # inputs on the group's tie net, gate outputs open
+    loose, foreign, driven = [], [], []
+    for group, cells in sorted(groups.items()):
+        tie = f"spare_{label[group]}_tie"
+        expected = set()
+        for kind, name in cells.items():
+            if kind == "tielo":
+                expected.add((name, "L"))
+            elif kind == "flop":
+                expected.add((name, "D"))
+            else:
+                expected.update((name, pin) for pin in connections.pins(name, "INPUT"))
+                driven.extend(f"{name}/{pin}" for pin in connections.pins(name, "OUTPUT")
+                              if (name, pin) in connections.pin_net)
+        present = set(design["nets"].get(tie, []))
+        loose.extend(f"{name}/{pin} on {connections.pin_net.get((name, pin), 'no net')}"
+                     for name, pin in sorted(expected - present))
+        foreign.extend(f"{name}/{pin} on {tie}" for name, pin in sorted(present - expected))
+    report.result("spare ties", not loose and not foreign,
+                  f"{len(groups)} groups, {len(loose)} inputs off their tie net, {len(foreign)} other pins on a tie net"
+                  + (f", first {(loose + foreign)[0]}" if loose or foreign else ""))
+    report.result("spare outputs", not driven,
+                  f"{len(driven)} spare gate outputs connected" + (f", first {driven[0]}" if driven else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -187,7 +462,8 @@ def main():
 
     settings = read_settings(arguments.settings)
     needed = ["macro_halo_x", "macro_halo_y", "row_height", "start_utilization", "buffer_master",
-              "table_master", "scan_flop_prefix", "synchronizer_first_stage", "max_routing_layer"]
+              "table_master", "scan_flop_prefix", "synchronizer_first_stage", "max_routing_layer",
+              "pin_side_keepoff"]
     missing = [key for key in needed if key not in settings]
     if missing:
         print(f"FAIL settings: {', '.join(missing)} not set")
@@ -346,81 +622,18 @@ def main():
         report.result("link order", ordered, f"{side} edge links 0 to {LINKS - 1} north to south")
 
     # scan chains
-    pin_net = {}
-    net_loads = {}
-    port_net = {}
-    for net, connections in design["nets"].items():
-        for component, pin in connections:
-            if component == "PIN":
-                port_net[pin.replace("\\", "")] = net
-            else:
-                pin_net[(component, pin)] = net
-                net_loads.setdefault(net, []).append((component, pin))
-
-    def pin_direction(component, pin):
-        return masters[design["components"][component]["master"]]["pins"].get(pin, {}).get("direction")
-
-    def domain(component):
-        net = pin_net.get((component, "CLK"))
-        for _ in range(64):
-            if net is None:
-                return None
-            ports = [pin for part, pin in design["nets"][net] if part == "PIN"]
-            if ports:
-                return clean(ports[0])
-            drivers = [(part, pin) for part, pin in net_loads.get(net, []) if pin_direction(part, pin) == "OUTPUT"]
-            if len(drivers) != 1:
-                return None
-            part = drivers[0][0]
-            net = pin_net.get((part, "CLK"), pin_net.get((part, "A")))
-        return None
-
-    def driver(net):
-        """The port or the cell output that drives a net."""
-        for part, pin in design["nets"].get(net, []):
-            if part == "PIN" and design["pins"].get(clean(pin), {}).get("direction") == "INPUT":
-                return part, clean(pin)
-        outputs = [(part, pin) for part, pin in net_loads.get(net, []) if pin_direction(part, pin) == "OUTPUT"]
-        return outputs[0] if len(outputs) == 1 else (None, None)
-
-    def single_input(component):
-        master = masters[design["components"][component]["master"]]
-        inputs = [pin for pin, data in master["pins"].items()
-                  if data["direction"] == "INPUT" and data["use"] == "SIGNAL"]
-        return inputs[0] if len(inputs) == 1 else None
-
-    # Chains are traced back from each scan output, through the buffers that
-    # repair puts on long links.
+    connections = Connections(design, masters)
     prefix = settings["scan_flop_prefix"]
     scan_flops = {name for name, part in design["components"].items() if part["master"].startswith(prefix)}
-    on_chain = {}
+    chains = trace_chains(connections, scan_flops)
+    on_chain = {member: chain for chain, members in chains.items() if members for member in members}
     lengths = {}
-    for chain in range(CORE_CHAINS + 1):
-        net = port_net.get(f"scan_out[{chain}]")
-        members = []
-        while True:
-            part, pin = driver(net)
-            if part == "PIN":
-                if pin != f"scan_in[{chain}]":
-                    members = None
-                break
-            if part in scan_flops and pin == "QN" and part not in on_chain:
-                members.append(part)
-                on_chain[part] = chain
-                net = pin_net.get((part, "SI"))
-            elif part is not None and part not in scan_flops and single_input(part):
-                net = pin_net.get((part, single_input(part)))
-            elif part is not None and part.startswith("scan_out_gate_"):
-                net = pin_net.get((part, "A"))
-            else:
-                members = None
-                break
+    for chain, members in chains.items():
         if not members:
             report.result("scan chains", False, f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
             continue
-        members.reverse()
         lengths[chain] = len(members)
-        domains = {domain(member) for member in members}
+        domains = {connections.domain(member) for member in members}
         wanted = "ring_clk" if chain == RING_CHAIN else "core_clk"
         report.result("chain domain", domains == {wanted},
                       f"chain {chain}: {len(members)} flops clocked by {', '.join(sorted(str(d) for d in domains))}")
@@ -434,6 +647,14 @@ def main():
     report.result("every scan flop on a chain", bool(scan_flops) and not left_off,
                   f"{len(scan_flops)} scan flops, {len(left_off)} off the chains"
                   + (f", first {left_off[0]}" if left_off else ""))
+
+    # spare cells
+    spares = [name for name in design["components"] if name.startswith("spare_")]
+    if spares:
+        halo = (halo_x, halo_y, float(settings["pin_side_keepoff"]))
+        check_spares(report, design, masters, connections, macros, halo)
+    else:
+        report.result("spare count", False, "no spare cells (spare_*) in the layout")
 
     # routing layers
     too_high = sorted(layer for layer in design["layers"] | tech_layers

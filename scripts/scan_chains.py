@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Scan chains of a stitched netlist: length and inversion of each chain."""
+"""Scan chains of a stitched netlist: length and inversion of each chain, and where the spare flops sit."""
 import argparse
 import re
 import sys
 
 CHAINS = 17
+RING_CHAIN = 16
+SPARE_FLOP = re.compile(r"spare_\d+_\d+_flop")
+CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"SDFH(x\d+)?_ASAP7_75t_")
 BUFFER = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"INV\w*_ASAP7_75t_")
@@ -21,10 +24,11 @@ def net_name(text):
 
 
 def read_netlist(path):
-    """Returns the scan flops, the buffers and inverters, and the assigns."""
+    """Returns the scan flops, the buffers and inverters, the assigns and the clock gates."""
     flops = {}
     passes = {}
     assigns = []
+    clock_gates = {}
     statement = []
     with open(path) as handle:
         for line in handle:
@@ -52,12 +56,18 @@ def read_netlist(path):
                 passes[instance] = (pins.get("A"), pins.get("Y"), False)
             elif INVERTER.match(cell):
                 passes[instance] = (pins.get("A"), pins.get("Y"), True)
-    return flops, passes, assigns
+            elif CLOCK_GATE.match(cell):
+                clock_gates[instance] = (pins.get("CLK"), pins.get("GCLK"))
+    return flops, passes, assigns, clock_gates
 
 
 def trace(path):
+    return trace_chains(read_netlist(path))
+
+
+def trace_chains(netlist):
     """Returns each chain's flops in shift order and its inversion."""
-    flops, passes, assigns = read_netlist(path)
+    flops, passes, assigns, _ = netlist
     scan_loads = {}
     for instance, pins in flops.items():
         scan_loads.setdefault(pins.get("SI"), []).append(instance)
@@ -112,6 +122,36 @@ def trace(path):
     return chains, faults
 
 
+def spare_flops(netlist, chains):
+    """Chain and clock port of every spare flop, and the faults among them."""
+    flops, passes, assigns, clock_gates = netlist
+    source = {sink: start for start, sink, _ in passes.values()}
+    source.update({gated: clock for clock, gated in clock_gates.values()})
+    source.update({target: start for target, start in assigns})
+    chain_of = {member: chain for chain, order, _ in chains for member in order}
+    spares = {}
+    faults = []
+    for instance in sorted(flops):
+        if not SPARE_FLOP.fullmatch(instance):
+            continue
+        net = flops[instance].get("CLK")
+        for _ in range(64):
+            if net in ("core_clk", "ring_clk", None):
+                break
+            net = source.get(net)
+        chain = chain_of.get(instance)
+        spares[instance] = (chain, net)
+        if net not in ("core_clk", "ring_clk"):
+            faults.append(f"{instance}: clock not traced to core_clk or ring_clk")
+        elif chain is None:
+            faults.append(f"{instance}: spare flop on no chain")
+        elif (chain == RING_CHAIN) != (net == "ring_clk"):
+            faults.append(f"{instance}: clocked from {net} but on chain {chain}")
+    if not spares:
+        faults.append("no spare flops (spare_<column>_<row>_flop) in the netlist")
+    return spares, faults
+
+
 def stitch_lengths(path):
     lengths = {}
     with open(path) as handle:
@@ -129,7 +169,10 @@ def main():
     parser.add_argument("--output", help="chain table for the scan testbench")
     args = parser.parse_args()
 
-    traced, faults = trace(args.netlist)
+    netlist = read_netlist(args.netlist)
+    traced, faults = trace_chains(netlist)
+    spares, spare_faults = spare_flops(netlist, traced)
+    faults += spare_faults
     chains = [(chain, len(order), inversion) for chain, order, inversion in traced]
     if args.stitch_log:
         logged = stitch_lengths(args.stitch_log)
@@ -139,8 +182,14 @@ def main():
             if chain in logged and logged[chain] != length:
                 faults.append(f"chain {chain}: {length} flops in the netlist, {logged[chain]} in the stitch log")
 
+    on_chain = {}
+    for chain, _ in spares.values():
+        on_chain[chain] = on_chain.get(chain, 0) + 1
     for chain, length, inversion in chains:
-        print(f"chain {chain:2d}: {length:4d} flops, inversion {inversion}")
+        print(f"chain {chain:2d}: {length:4d} flops, inversion {inversion}, {on_chain.get(chain, 0)} spare")
+    clocks = [clock for _, clock in spares.values()]
+    print(f"spare flops: {len(spares)}, {clocks.count('core_clk')} on core_clk, {clocks.count('ring_clk')} on ring_clk, "
+          f"{on_chain.get(None, 0)} on no chain")
     for fault in faults:
         print(f"FAULT {fault}")
     if faults or len(chains) != CHAINS:
