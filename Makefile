@@ -38,7 +38,8 @@ selftest:
 
 # Scan shift on the placed, stitched netlist that CI builds
 scan-ci:
-	$(MAKE) --no-print-directory scan-sim scan-sim-fails SCAN_NETLIST=$(LAYOUT_DIR)/7_dpl.v
+	$(MAKE) --no-print-directory scan-sim scan-sim-fails SCAN_NETLIST=$(LAYOUT_DIR)/8_dpl.v \
+		SCAN_STITCH_LOG=$(LAYOUT_DIR)/logs/7_stitch.log
 
 # Each partial run keeps its own folder, so that it never empties the
 # whole run's.
@@ -160,8 +161,8 @@ rail-ends-fails:
 		exit 1; fi
 
 # CI's layout stops before the clock tree.
-rail-ends-ci: $(LAYOUT_DIR)/7_dpl.odb
-	$(MAKE) --no-print-directory rail-ends rail-ends-fails RAIL_END_DEF=$(LAYOUT_DIR)/7_dpl.def RAIL_END_OPTIONS=--rule1-only
+rail-ends-ci: $(LAYOUT_DIR)/8_dpl.odb
+	$(MAKE) --no-print-directory rail-ends rail-ends-fails RAIL_END_DEF=$(LAYOUT_DIR)/8_dpl.def RAIL_END_OPTIONS=--rule1-only
 
 # The kit's DRC deck on windows along every macro halo edge and the core's
 # west and east edges, where the sign-off's sampled deck may not look. A
@@ -266,6 +267,101 @@ hold-correlation:
 		|| { tail -n 5 $(HOLD_CORRELATION_DIR)/own.log; exit 1; }
 	python3 scripts/hold_correlation.py --own $(HOLD_CORRELATION_DIR)/own_ff.rpt --signoff $(HOLD_SIGNOFF_TABLE) \
 		| tee $(HOLD_CORRELATION_DIR)/correlation.txt
+
+# The spare checks must reject copies of the layout for exactly their faults,
+# beside any that the layout itself has: the floorplan check a DEF without a
+# spare group (the count, and the reach where the copy moves a cell past it)
+# and a DEF with a group miswired (master, tie, output, clock), the scan
+# chain check a netlist with a spare flop off its chain and one on the
+# wrong clock.
+SPARE_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+SPARE_CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
+SPARE_CHECK_DIR ?= $(CHECKS_DIR)/spares
+SPARE_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	--lef build/tech/tech7.lef --platform $(FLOW_HOME)/platforms/asap7
+
+.PHONY: spare-check-fails
+
+spare-check-fails:
+	mkdir -p $(SPARE_CHECK_DIR)
+	-$(SPARE_CHECK) --def $(SPARE_CHECK_DEF) > $(SPARE_CHECK_DIR)/good.log
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(SPARE_CHECK_DIR)/good.log | sort -u > $(SPARE_CHECK_DIR)/good.fails
+	@for copy in removed wiring; do \
+		python3 tests/cases/spare_group_removed.py $$([ $$copy = wiring ] && echo --wiring) \
+			$(SPARE_CHECK_DEF) $(SPARE_CHECK_DIR)/$$copy.def > $(SPARE_CHECK_DIR)/$$copy.expect || exit 1; \
+		if $(SPARE_CHECK) --def $(SPARE_CHECK_DIR)/$$copy.def > $(SPARE_CHECK_DIR)/$$copy.log; then \
+			echo "check_floorplan passed the $$copy copy"; exit 1; fi; \
+		sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(SPARE_CHECK_DIR)/$$copy.log | sort -u > $(SPARE_CHECK_DIR)/$$copy.fails; \
+		if [ -s $(SPARE_CHECK_DIR)/$$copy.expect ] \
+			&& ! grep -qxFf $(SPARE_CHECK_DIR)/$$copy.expect $(SPARE_CHECK_DIR)/good.fails \
+			&& sort -u $(SPARE_CHECK_DIR)/good.fails $(SPARE_CHECK_DIR)/$$copy.expect | cmp -s - $(SPARE_CHECK_DIR)/$$copy.fails; then \
+			echo "check_floorplan rejected the $$copy copy for $$(paste -sd, $(SPARE_CHECK_DIR)/$$copy.expect), as it must"; \
+		else echo "check_floorplan rejected the $$copy copy, but not for exactly its faults"; \
+			echo "layout fails: $$(paste -sd, $(SPARE_CHECK_DIR)/good.fails)"; \
+			echo "expected: $$(paste -sd, $(SPARE_CHECK_DIR)/$$copy.expect)"; \
+			echo "copy fails: $$(paste -sd, $(SPARE_CHECK_DIR)/$$copy.fails)"; exit 1; fi; \
+	done
+	python3 tests/cases/spare_group_removed.py --netlist $(SPARE_CHECK_NETLIST) $(SPARE_CHECK_DIR)/unchained.v \
+		> $(SPARE_CHECK_DIR)/unchained.expect
+	-python3 scripts/scan_chains.py $(SPARE_CHECK_NETLIST) > $(SPARE_CHECK_DIR)/chains.log
+	@if python3 scripts/scan_chains.py $(SPARE_CHECK_DIR)/unchained.v > $(SPARE_CHECK_DIR)/unchained.log; then \
+		echo "scan_chains passed a spare flop off its chain"; exit 1; fi
+	@grep '^FAULT' $(SPARE_CHECK_DIR)/chains.log | sort -u > $(SPARE_CHECK_DIR)/chains.faults; \
+	grep '^FAULT' $(SPARE_CHECK_DIR)/unchained.log | sort -u > $(SPARE_CHECK_DIR)/unchained.faults; \
+	if [ -s $(SPARE_CHECK_DIR)/unchained.expect ] \
+		&& ! grep -qxFf $(SPARE_CHECK_DIR)/unchained.expect $(SPARE_CHECK_DIR)/chains.faults \
+		&& sort -u $(SPARE_CHECK_DIR)/chains.faults $(SPARE_CHECK_DIR)/unchained.expect \
+		| cmp -s - $(SPARE_CHECK_DIR)/unchained.faults; then \
+		echo "scan_chains rejected the netlist copy for its $$(grep -c . $(SPARE_CHECK_DIR)/unchained.expect) faults, as it must"; \
+	else echo "scan_chains rejected the netlist copy, but not for exactly its faults"; \
+		cat $(SPARE_CHECK_DIR)/unchained.expect; grep '^FAULT' $(SPARE_CHECK_DIR)/unchained.log; exit 1; fi
+
+# Hold buffers by class, each counted once by its first load. The limits are
+# release 2.0's: scan hops cut to 1,000 and every other class held to its
+# count on release 1.2 (record r25).
+HOLD_CLASSES_DIR ?= build/checks/hold_classes
+HOLD_CLASS_LIMITS := --limit 'scan hop=1000' --limit 'SRAM address=44' --limit 'SRAM data=317' \
+	--limit 'SRAM enable=5' --limit 'flop D=283' --limit 'output port=14' --limit 'clock gate=0' \
+	--limit 'from input port=552' --limit 'other=0'
+
+.PHONY: hold-classes hold-classes-fails
+
+hold-classes: $(LAYOUT_DIR)/final.v
+	mkdir -p $(HOLD_CLASSES_DIR)
+	python3 scripts/hold_classes.py $< $(HOLD_CLASS_LIMITS) --list $(HOLD_CLASSES_DIR)/buffers.tsv \
+		> $(HOLD_CLASSES_DIR)/classes.log || { cat $(HOLD_CLASSES_DIR)/classes.log; exit 1; }
+	cat $(HOLD_CLASSES_DIR)/classes.log
+
+# Every class limited to its own count but scan hops, one below theirs, must
+# fail for scan hops alone. A non-buffer named holdN and an unparsed line
+# must fail too.
+hold-classes-fails: $(LAYOUT_DIR)/final.v
+	mkdir -p $(HOLD_CLASSES_DIR)/bad
+	python3 scripts/hold_classes.py $< > $(HOLD_CLASSES_DIR)/bad/counts.log \
+		|| { cat $(HOLD_CLASSES_DIR)/bad/counts.log; exit 1; }
+	awk '/^class /{table = 1; next} /^total /{table = 0} table {label = substr($$0, 1, 18); sub(/ +$$/, "", label); \
+		print "--limit"; print label "=" ($$(NF - 4) - (label == "scan hop"))}' \
+		$(HOLD_CLASSES_DIR)/bad/counts.log > $(HOLD_CLASSES_DIR)/bad/limits.txt
+	@[ "$$(grep -c -- '^--limit$$' $(HOLD_CLASSES_DIR)/bad/limits.txt)" = 9 ] \
+		|| { echo "hold-classes-fails read $$(grep -c -- '^--limit$$' $(HOLD_CLASSES_DIR)/bad/limits.txt) of 9 classes"; exit 1; }
+	@mapfile -t limits < $(HOLD_CLASSES_DIR)/bad/limits.txt; \
+	if python3 scripts/hold_classes.py $< "$${limits[@]}" > $(HOLD_CLASSES_DIR)/bad/limit.log; then \
+		echo "hold_classes passed a scan hop limit one below the count"; exit 1; \
+	elif [ "$$(grep -c '^FAIL' $(HOLD_CLASSES_DIR)/bad/limit.log)" = 1 ] \
+		&& [ "$$(grep -c '^PASS' $(HOLD_CLASSES_DIR)/bad/limit.log)" = 9 ] \
+		&& grep -q '^FAIL scan hop: [0-9]* hold buffers, above the limit of [0-9]*$$' $(HOLD_CLASSES_DIR)/bad/limit.log; then \
+		grep '^FAIL' $(HOLD_CLASSES_DIR)/bad/limit.log; echo "hold_classes rejected the scan hop count alone, as it must"; \
+	else cat $(HOLD_CLASSES_DIR)/bad/limit.log; echo "hold_classes failed for the wrong reason"; exit 1; fi
+	@if python3 scripts/hold_classes.py tests/cases/hold_classes_sum_bad.v > $(HOLD_CLASSES_DIR)/bad/sum.log; then \
+		echo "hold_classes passed classes that do not add up"; exit 1; \
+	elif grep -q '^FAIL classes add up to 1 of 2 hold buffers, not buffers: hold2 ' $(HOLD_CLASSES_DIR)/bad/sum.log; then \
+		echo "hold_classes rejected classes that do not add up, as it must"; \
+	else cat $(HOLD_CLASSES_DIR)/bad/sum.log; echo "hold_classes failed for the wrong reason"; exit 1; fi
+	@if python3 scripts/hold_classes.py tests/cases/hold_classes_bad.v > $(HOLD_CLASSES_DIR)/bad/parse.log; then \
+		echo "hold_classes passed a behavioural line"; exit 1; \
+	elif grep -q '^FAIL: .*: line 14: cannot parse' $(HOLD_CLASSES_DIR)/bad/parse.log; then \
+		echo "hold_classes rejected the behavioural line, as it must"; \
+	else cat $(HOLD_CLASSES_DIR)/bad/parse.log; echo "hold_classes failed for the wrong reason"; exit 1; fi
 
 # The own checks after the sign-off, each group failing alone
 .PHONY: signoff-own own-layout own-fails own-views own-ir own-hold

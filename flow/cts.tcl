@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-open_stage_corners 8_repair
+open_stage_corners 9_repair
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -104,6 +104,7 @@ foreach {side_x side_y} {-1 -1 1 -1 -1 1 1 1} {
   }
   lappend taps [list [clock_buffer clock_h1_[llength $taps] $tree_buffer $x $y $net] $x $y]
 }
+set h_tree_net $net
 
 # each sink to its nearest tap
 proc nearest_tap {taps x y} {
@@ -155,6 +156,56 @@ foreach tap_net $tap_nets {
   }
 }
 
+# input register clock gates one level up the tree
+# The link inputs' min delay counts from the tree's mean arrival, and the
+# registers behind each link's input clock gate came 20 to 26 ps after it,
+# so each rx_data bit needed about 40 ps of delay at FF. Fed from the net
+# above its leaf, each gate clocks them one buffer earlier.
+set raised 0
+foreach inst [$block getInsts] {
+  if {![string match $early_clock_gates [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "[$inst getName] is not on a buffered leaf"
+  }
+  set parent [[$driver findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  incr raised
+}
+puts "Input register clock gates fed one level up: $raised"
+
+# gates of back-to-back registers on one leaf
+# Each read stream shifts read_word into high_hold and beat with no logic
+# between, behind two clock gates. Fed from one leaf net, the two gated
+# branches differ only below the gates.
+set paired 0
+foreach {leader follower} $paired_clock_gates {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *$follower $name]} {
+      continue
+    }
+    set partner [$block findInst "[string range $name 0 end-[string length $follower]]$leader"]
+    if {$partner eq "NULL"} {
+      error "$name has no $leader beside it"
+    }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$partner findITerm CLK] getNet]
+    incr paired
+  }
+}
+puts "Clock gates moved to their partner's leaf: $paired"
+
 # ungated leaf nets under the taps
 proc leaf_nets {net_name} {
   set leaves {}
@@ -178,12 +229,15 @@ foreach tap_net $tap_nets {
 }
 puts "Ungated leaf nets: [llength $leaves]"
 
-# SRAM clock gates on the H-tree taps
+# SRAM clock gates on the H-tree
 # Each gate is placed beside its SRAM clock pin, just past the pin side's
-# keep-off, and sized up to drive the pin. The gates near each H-tree tap share one buffer fed from the tap, at
-# their centre. The SRAMs are then clocked somewhat ahead of the registers
-# that drive their inputs, which need 50 ps of hold, while their read data
-# has setup slack to spare.
+# keep-off, and sized up to drive the pin. The gates of each quadrant share
+# one buffer at their centre, fed from the H-tree net ahead of the quadrant
+# taps. The SRAMs are then clocked ahead of the registers that drive their
+# inputs, which need 50 ps of hold, while their inputs have setup to spare.
+# Fed from the taps, their arrival followed how the tree builder loaded and
+# routed each tap net, and one quadrant's SRAMs came 11 ps after the
+# registers' mean.
 set sram_groups {}
 dict for {gate entry} $sram_gates {
   lassign $entry clock_pin macro_inst macro_pin
@@ -201,13 +255,277 @@ dict for {gate entry} $sram_gates {
 dict for {tap members} $sram_groups {
   set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
   set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
-  set net [clock_buffer clock_sram_[string map {_out {}} $tap] $sram_group_buffer $x $y $tap]
+  set net [clock_buffer clock_sram_[string map {_out {}} $tap] $sram_group_buffer $x $y $h_tree_net]
   foreach member $members {
     connect_pin $net [lindex $member 0]
   }
   puts "SRAM clock buffer on $tap: [llength $members] gates"
 }
 detailed_placement
+
+# scan chains by clock leaf
+# Now that the tree is built, each chain is stitched again so that
+# consecutive flops share a leaf net wherever they can, and a shift hop
+# sees only its leaf's own skew. The chains keep their strips and their
+# direction, north along the strip's west half and south along its east
+# half, and a leaf is split only where a strip ends.
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc mean_point {flops} {
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    lassign [centre_of $flop] fx fy
+    set x [expr {$x + $fx}]
+    set y [expr {$y + $fy}]
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+# Flops of one leaf in a short walk from the point where the chain arrives
+proc walk_leaf {flops x y} {
+  set left {}
+  foreach flop $flops {
+    lappend left [list $flop {*}[centre_of $flop]]
+  }
+  set ordered {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] flop x y
+    lappend ordered $flop
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
+
+# Leaves of a strip: (leaf, flops) pairs, in the strip's walk
+proc walk_strip {segments start_x start_y} {
+  set located {}
+  set total 0
+  foreach segment $segments {
+    lappend located [list $segment {*}[mean_point [lindex $segment 1]]]
+    incr total [llength [lindex $segment 1]]
+  }
+  set west {}
+  set east {}
+  set count 0
+  foreach entry [lsort -real -index 1 $located] {
+    if {$count < $total / 2} {
+      lappend west $entry
+    } else {
+      lappend east $entry
+    }
+    incr count [llength [lindex $entry 0 1]]
+  }
+  set x $start_x
+  set y $start_y
+  set ordered {}
+  foreach entry [concat [lsort -real -index 2 $west] [lsort -real -decreasing -index 2 $east]] {
+    set flops [walk_leaf [lindex $entry 0 1] $x $y]
+    lassign [centre_of [lindex $flops end]] x y
+    set ordered [concat $ordered $flops]
+  }
+  return $ordered
+}
+
+# Leaves in strips west to east, cut at exact chain lengths
+proc leaf_strips {flops strips} {
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set located {}
+  dict for {leaf members} $leaves {
+    lappend located [list $leaf $members [lindex [mean_point $members] 0]]
+  }
+  set total [llength $flops]
+  set result {}
+  set strip 0
+  set segments {}
+  set taken 0
+  foreach entry [lsort -real -index 2 $located] {
+    lassign $entry leaf members
+    # a leaf that crosses the strip's end is split by x
+    set members [lmap item [lsort -integer -index 1 [lmap flop $members {list $flop [lindex [centre_of $flop] 0]}]] {lindex $item 0}]
+    while {[llength $members] > 0} {
+      set end [expr {($strip + 1) * $total / $strips}]
+      set room [expr {$end - $taken}]
+      set part [lrange $members 0 [expr {$room - 1}]]
+      set members [lrange $members $room end]
+      lappend segments [list $leaf $part]
+      incr taken [llength $part]
+      if {$taken == $end} {
+        lappend result $segments
+        set segments {}
+        incr strip
+      }
+    }
+  }
+  if {[llength $segments] > 0} {
+    lappend result $segments
+  }
+  return [list [dict size $leaves] $result]
+}
+
+proc restitch {chain flops} {
+  global synchronizer_first_stage
+  set block [ord::get_db_block]
+
+  # A synchronizer's first stage may go anywhere but last.
+  for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+    if {![string match $synchronizer_first_stage [[lindex $flops $last] getName]]} {
+      break
+    }
+  }
+  set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set hops 0
+  set length 0
+  set previous_leaf ""
+  set previous_point [centre_of [lindex $flops 0]]
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$flop getName]_scan_out"]
+    }
+    set previous [$output getNet]
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr hops
+    }
+    set previous_leaf $leaf
+    set point [centre_of $flop]
+    set length [expr {$length + abs([lindex $point 0] - [lindex $previous_point 0]) + abs([lindex $point 1] - [lindex $previous_point 1])}]
+    set previous_point $point
+  }
+  set gate [$block findInst "scan_out_gate_$chain"]
+  [$gate findITerm A] disconnect
+  [$gate findITerm A] connect $previous
+  set last_box [[lindex $flops end] getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  puts [format "Chain %d: %d flops, from %s to %s, %d hops between leaves, %.0f um between flops" \
+    $chain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName] $hops \
+    [expr {$length / double([$block getDefUnits])}]]
+  return $hops
+}
+
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {![string match ${scan_flop_prefix}* [[$inst getMaster] getName]]} {
+    continue
+  }
+  switch -- [clock_port_of [[$inst findITerm CLK] getNet]] {
+    core_clk {lappend core_flops $inst}
+    ring_clk {lappend ring_flops $inst}
+    default {error "[$inst getName] has no clock from a clock port"}
+  }
+}
+set inputs {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set pin [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]
+  lappend inputs [list $chain [[lindex [$pin getBoxes] 0] xMin]]
+}
+lassign [leaf_strips $core_flops $core_chains] core_leaves strips
+set hops 0
+foreach entry [lsort -integer -index 1 $inputs] segments $strips {
+  set start [mean_point [lmap segment $segments {lindex $segment 1 0}]]
+  set start [list [lindex $start 0] [$core yMin]]
+  incr hops [restitch [lindex $entry 0] [walk_strip $segments {*}$start]]
+}
+lassign [leaf_strips $ring_flops 1] ring_leaves strips
+incr hops [restitch $ring_chain [walk_strip [lindex $strips 0] [lindex [mean_point $ring_flops] 0] [$core yMin]]]
+puts "Scan: [expr {[llength $core_flops] + [llength $ring_flops]}] flops on $core_leaves core and $ring_leaves ring leaves, $hops hops between leaves"
+
+# Buffers that only fed a scan input before, and so drive nothing now
+set removed 0
+for {set round 0} {$round < 8} {incr round} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} $master]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach inst $dead {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "Buffers left without loads by the new order, removed: $removed"
+
+# spare flops stay as they are from here on
+set spare_flops 0
+foreach inst $core_flops {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+foreach inst $ring_flops {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Spare flops on the tree and held: $spare_flops"
 
 # clock buffers between a VDD and a VSS strap
 # A clock buffer or SRAM clock gate draws tens of times the current of a
@@ -317,4 +635,4 @@ report_checks -path_delay max -corner ss -format full_clock_expanded -fields {sl
 report_checks -path_delay min -corner ff -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_design_area
 
-save_stage 9_cts
+save_stage 10_cts

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-open_stage_corners 11_drt
+open_stage_corners 12_drt
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -45,7 +45,7 @@ proc net_pins {} {
 }
 
 # timing on the routed wires
-read_extracted $results/12_eco.spef
+read_extracted $results/13_eco.spef
 report_corner_slack
 report_eco_slack before
 
@@ -123,24 +123,24 @@ if {[dict size $changed_cells] == 0 && [dict size $touched_nets] == 0} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $results/12_eco.congestion.rpt
+  global_route -end_incremental -congestion_report_file $results/13_eco.congestion.rpt
 
   # detailed route as in the routing stage
   set_thread_count 8
   set keepouts [add_grid_v1_keepouts]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
-  detailed_route -output_drc $results/12_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+  detailed_route -output_drc $results/13_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
   foreach obstruction $keepouts {
     odb::dbObstruction_destroy $obstruction
   }
   set_thread_count 4
-  check_antennas -report_file $results/12_eco.antenna.rpt
+  check_antennas -report_file $results/13_eco.antenna.rpt
 
   # timing after the ECO
-  read_extracted $results/12_eco.spef
+  read_extracted $results/13_eco.spef
   report_corner_slack
 }
 report_eco_slack after
 
-save_stage 12_eco
+save_stage 13_eco

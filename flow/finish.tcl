@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-open_stage_corners 12_eco
+open_stage_corners 13_eco
 set_propagated_clock [all_clocks]
 
 # fill every row
@@ -14,11 +14,11 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # final checks
-check_antennas -report_file $results/13_final.antenna.rpt
+check_antennas -report_file $results/14_final.antenna.rpt
 report_design_area
 
 # final files, written before extraction
-save_stage 13_final
+save_stage 14_final
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v

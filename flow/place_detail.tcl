@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-open_stage 6_stitch
+open_stage 7_stitch
 
 # legal placement
 legalize_clear_of_pin_sides
@@ -12,4 +12,4 @@ check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-save_stage 7_dpl
+save_stage 8_dpl

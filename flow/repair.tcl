@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-open_stage 7_dpl
+open_stage 8_dpl
 
 # planned clock insertion, ideal clocks
 set_clock_latency $clock_insertion_estimate [all_clocks]
@@ -19,7 +19,7 @@ check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 estimate_parasitics -placement
-check_constraints $results/8_repair.check_setup.rpt
+check_constraints $results/9_repair.check_setup.rpt
 
 # placed timing
 report_worst_slack -max
@@ -54,4 +54,4 @@ puts [format "Cells: %d logic cells, SLVT %.1f%%" $cells [expr {100.0 * $slvt / 
 set scan_enable_loads [llength [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]]
 puts "scan_en drives $scan_enable_loads pins directly"
 
-save_stage 8_repair
+save_stage 9_repair

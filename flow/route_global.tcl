@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-open_stage_corners 9_cts
+open_stage_corners 10_cts
 set_propagated_clock [all_clocks]
 
 # layers
@@ -9,7 +9,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_
 set_wire_rc -clock -layer M5
 
 # global route
-global_route -congestion_report_file $results/10_grt.congestion.rpt -verbose
+global_route -congestion_report_file $results/11_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_latency -clock core_clk -corner ss
 report_corner_slack
@@ -21,7 +21,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold $route_hold_margin
 legalize_clear_of_pin_sides
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $results/10_grt.congestion_after_repair.rpt
+global_route -end_incremental -congestion_report_file $results/11_grt.congestion_after_repair.rpt
 global_connect
 check_supply_pins
 
@@ -34,7 +34,7 @@ report_checks -path_delay max -corner ss -format full_clock_expanded -fields {sl
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # antennas
-check_antennas -report_file $results/10_grt.antenna.rpt
+check_antennas -report_file $results/11_grt.antenna.rpt
 report_design_area
 
-save_stage 10_grt
+save_stage 11_grt

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-open_stage 5_gpl
+open_stage 6_spares
 
 set block [ord::get_db_block]
 
@@ -168,5 +168,5 @@ foreach entry [lsort -integer -index 1 $inputs] {
 # ring chain
 stitch $ring_chain [order_strip $ring_flops]
 
-check_constraints $results/6_stitch.check_setup.rpt
-save_stage 6_stitch
+check_constraints $results/7_stitch.check_setup.rpt
+save_stage 7_stitch

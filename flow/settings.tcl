@@ -125,6 +125,28 @@ set synchronizer_first_stage {*first_stage*}
 set core_chains 16
 set ring_chain 16
 
+# spare cells
+# Groups on a grid of 26 x 18.5 um leave every cell within about 16 um of
+# one. The cells of a group are listed with the row of the group they take.
+set spare_columns 8
+set spare_rows 8
+set spare_ring_groups 2
+set spare_edge_clearance 3.0
+set spare_cells {
+  flop  SDFHx1_ASAP7_75t_L  0
+  xor2  XOR2x1_ASAP7_75t_L  0
+  aoi22 AOI22x1_ASAP7_75t_L 0
+  oai22 OAI22x1_ASAP7_75t_L 0
+  inv0  INVx2_ASAP7_75t_L   1
+  inv1  INVx2_ASAP7_75t_L   1
+  nand0 NAND2x1_ASAP7_75t_L 1
+  nand1 NAND2x1_ASAP7_75t_L 1
+  nor0  NOR2x1_ASAP7_75t_L  1
+  nor1  NOR2x1_ASAP7_75t_L  1
+  buf   BUFx4_ASAP7_75t_L   1
+  tielo TIELOx1_ASAP7_75t_L 1
+}
+
 # placement and repair
 # Flops and clock gates stay in LVT when repair sizes them.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* SDFL* ICGx*DC* *_ASAP7_75t_R
@@ -138,12 +160,14 @@ set max_fanout 24
 set min_routing_layer M2
 set max_routing_layer M7
 set setup_margin 0
-# Hold margins follow the measured error of each stage's wire estimate
-# against extraction at FF. After the tree only real misses are repaired,
-# since global route repairs again. At global route 8 ps leaves about 20
-# endpoints short after extraction, and the ECO stage repairs those.
-set cts_hold_margin 0
-set route_hold_margin 8
+# Hold margins
+# After the tree and at global route only real misses are repaired, and the
+# ECO stage repairs on extracted wires at the margin that the hold
+# correlation with the sign-off gives. A margin just under zero keeps the
+# repair from padding every end that meets hold narrowly, which at zero
+# added 1,150 buffers at global route.
+set cts_hold_margin -0.01
+set route_hold_margin -0.01
 
 # pin-side rail ends
 # A macro's pin side has no stack near the rail ends, which keeps the pin
@@ -156,14 +180,15 @@ set pin_side_stack_clearance 1.2
 
 # clock tree
 set sram_gate_master ICGx5_ASAP7_75t_L
+set early_clock_gates {*u_link_rx.u_input_gate.u_icg}
+set paired_clock_gates {u_read_gate.u_icg u_beat_gate.u_icg}
 set sram_group_buffer BUFx12f_ASAP7_75t_L
 
 # ECO on the routed layout
-# Extracted hold at FF equalled or fell below sign-off's (records r07 to
-# r09), so the margins only cover the nets that the ECO reroutes. A larger
-# hold margin made the repair pad a thousand endpoints that already met it.
+# Near the margin the flow's extracted hold at FF read at most 1.4 ps above
+# the sign-off's (make hold-correlation, release 2.0 attempt 1).
 set eco_setup_margin 5
-set eco_hold_margin 2
+set eco_hold_margin 1.5
 
 # steps used by several stages
 proc scan_twin {master_name} {
@@ -389,6 +414,9 @@ proc pin_side_zones {} {
 proc keeps_off_pin_sides {inst} {
   global high_drive_min
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    return 1
+  }
   if {[string match ICG* $master] || [string match clock_* [$inst getName]] || [string match clkbuf_* [$inst getName]]} {
     return 1
   }

@@ -17,14 +17,14 @@ if {$view ne "compare"} {
 
   switch -- $view {
     grt {
-      open_stage_corners 10_grt
+      open_stage_corners 11_grt
       set_propagated_clock [all_clocks]
       set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
       set_wire_rc -clock -layer M5
       estimate_parasitics -global_routing
     }
     placement {
-      open_stage_corners 9_cts
+      open_stage_corners 10_cts
       set_propagated_clock [all_clocks]
       set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
       set_wire_rc -clock -layer M5
@@ -46,7 +46,7 @@ if {$view ne "compare"} {
     unrepaired {
       # The tree as built, without the hold buffers that followed it. Only the
       # session's copy loses them; nothing is written back.
-      open_stage_corners 9_cts
+      open_stage_corners 10_cts
       set_propagated_clock [all_clocks]
       set hold_buffers [get_cells hold*]
       puts "Hold buffers removed: [llength $hold_buffers]"
@@ -58,7 +58,7 @@ if {$view ne "compare"} {
     ideal {
       # Placement before the tree, timed as the repair stage times it.
       unset ::clock_tree_built
-      open_stage_corners 8_repair
+      open_stage_corners 9_repair
       set_clock_latency $clock_insertion_estimate [all_clocks]
       set_routing_layers -signal $min_routing_layer-$max_routing_layer
       estimate_parasitics -placement
