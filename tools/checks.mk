@@ -11,10 +11,11 @@ CHECKS_POPPY = timeout $(CHECKS_TIMEOUT_S) poppy sim --timescale 1ns/1ps --seed 
 .PHONY: scan-sim scan-sim-fails reset-x reset-x-fails reset-tree reset-tree-fails
 
 # Scan shift on the stitched netlist. The routed netlist is taken when the
-# layout has one, else the netlist after repair.
+# layout has one, with the chains that the clock tree stage stitched by leaf,
+# else the netlist after repair with the chains stitched by location.
 SCAN_LAYOUT_DIR ?= build/layout
-SCAN_NETLIST ?= $(firstword $(wildcard $(SCAN_LAYOUT_DIR)/final.v) $(SCAN_LAYOUT_DIR)/8_repair.v)
-SCAN_STITCH_LOG ?= $(SCAN_LAYOUT_DIR)/logs/6_stitch.log
+SCAN_NETLIST ?= $(firstword $(wildcard $(SCAN_LAYOUT_DIR)/final.v) $(SCAN_LAYOUT_DIR)/9_repair.v)
+SCAN_STITCH_LOG ?= $(if $(wildcard $(SCAN_LAYOUT_DIR)/final.v),$(SCAN_LAYOUT_DIR)/logs/10_cts.log,$(SCAN_LAYOUT_DIR)/logs/7_stitch.log)
 SCAN_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_OWN_MODELS := $(sort $(wildcard tb/cells/*.v))
 SCAN_DIR := $(CHECKS_DIR)/scan

@@ -9,7 +9,7 @@ LAYOUT_NETLIST ?= build/synth/mfe_tile.v
 LAYOUT_SDC ?= constraints/mfe_tile.func.sdc
 LAYOUT_THREADS := 4
 LAYOUT_TECH := build/tech/tech7.lef build/tech/rc7.tcl
-LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/8_repair.def
+LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/9_repair.def
 # the target that makes the GDS of $(LAYOUT_DIR)
 LAYOUT_GDS ?= $(LAYOUT_DIR)/final.gds
 
@@ -23,13 +23,13 @@ LAYOUT_LOG_FAULTS := \[WARNING STA-[0-9]+\] .*not found|\[WARNING STA-0471\]|\[E
 .PHONY: floorplan place cts route eco final gds layout-checks layout-checks-fail power-sources layout-ci layout-times picture readme-picture layout-check layout-check-fails FORCE
 
 floorplan: $(LAYOUT_DIR)/3_taps.odb
-place: $(LAYOUT_DIR)/8_repair.odb layout-times
-cts: $(LAYOUT_DIR)/9_cts.odb layout-times
-route: $(LAYOUT_DIR)/11_drt.odb layout-times
-eco: $(LAYOUT_DIR)/12_eco.odb layout-times
-final: $(LAYOUT_DIR)/13_final.odb layout-times
-layout-ci: $(LAYOUT_DIR)/7_dpl.odb layout-times
-	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/7_dpl.def
+place: $(LAYOUT_DIR)/9_repair.odb layout-times
+cts: $(LAYOUT_DIR)/10_cts.odb layout-times
+route: $(LAYOUT_DIR)/12_drt.odb layout-times
+eco: $(LAYOUT_DIR)/13_eco.odb layout-times
+final: $(LAYOUT_DIR)/14_final.odb layout-times
+layout-ci: $(LAYOUT_DIR)/8_dpl.odb layout-times
+	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_DIR)/8_dpl.def
 
 # stage name, script, inputs beside the previous database
 define layout_stage
@@ -55,15 +55,16 @@ $(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_taps,taps,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_scan,scan_swap,$(LAYOUT_DIR)/3_taps.odb))
 $(eval $(call layout_stage,5_gpl,place_global,$(LAYOUT_DIR)/4_scan.odb))
-$(eval $(call layout_stage,6_stitch,scan_stitch,$(LAYOUT_DIR)/5_gpl.odb))
-$(eval $(call layout_stage,7_dpl,place_detail,$(LAYOUT_DIR)/6_stitch.odb))
-$(eval $(call layout_stage,8_repair,repair,$(LAYOUT_DIR)/7_dpl.odb))
-$(eval $(call layout_stage,9_cts,cts,$(LAYOUT_DIR)/8_repair.odb))
-$(eval $(call layout_stage,10_grt,route_global,$(LAYOUT_DIR)/9_cts.odb))
+$(eval $(call layout_stage,6_spares,spares,$(LAYOUT_DIR)/5_gpl.odb))
+$(eval $(call layout_stage,7_stitch,scan_stitch,$(LAYOUT_DIR)/6_spares.odb))
+$(eval $(call layout_stage,8_dpl,place_detail,$(LAYOUT_DIR)/7_stitch.odb))
+$(eval $(call layout_stage,9_repair,repair,$(LAYOUT_DIR)/8_dpl.odb))
+$(eval $(call layout_stage,10_cts,cts,$(LAYOUT_DIR)/9_repair.odb))
+$(eval $(call layout_stage,11_grt,route_global,$(LAYOUT_DIR)/10_cts.odb))
 # The stages that run the detailed router take eight threads.
-$(eval $(call layout_stage,11_drt,route_detail,$(LAYOUT_DIR)/10_grt.odb,8))
-$(eval $(call layout_stage,12_eco,eco,$(LAYOUT_DIR)/11_drt.odb,8))
-$(eval $(call layout_stage,13_final,finish,$(LAYOUT_DIR)/12_eco.odb))
+$(eval $(call layout_stage,12_drt,route_detail,$(LAYOUT_DIR)/11_grt.odb,8))
+$(eval $(call layout_stage,13_eco,eco,$(LAYOUT_DIR)/12_drt.odb,8))
+$(eval $(call layout_stage,14_final,finish,$(LAYOUT_DIR)/13_eco.odb))
 
 layout-times:
 	@cat $(LAYOUT_DIR)/[1-9]_*.time $(LAYOUT_DIR)/1[0-9]_*.time 2>/dev/null | tee $(LAYOUT_DIR)/stage_times.txt
@@ -71,14 +72,14 @@ layout-times:
 # The router cannot draw, so the picture comes from OpenROAD on the DEF.
 picture: $(LAYOUT_DIR)/mfe_tile_placement.png
 
-$(LAYOUT_DIR)/mfe_tile_placement.png: $(LAYOUT_DIR)/8_repair.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(LAYOUT_DIR)/8_repair.def LAYOUT_PICTURE=$@ \
+$(LAYOUT_DIR)/mfe_tile_placement.png: $(LAYOUT_DIR)/9_repair.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(LAYOUT_DIR)/9_repair.def LAYOUT_PICTURE=$@ \
 		openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 	test -s $@
 
 # The README picture, drawn from the final DEF without signal wiring
-readme-picture: $(LAYOUT_DIR)/13_final.odb scripts/layout_picture.py
+readme-picture: $(LAYOUT_DIR)/14_final.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(LAYOUT_DIR)/final.def --lef $(LAYOUT_LEFS) \
 		--out doc/mfe_tile_layout.png > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/readme_picture.log; exit 1; }
@@ -118,7 +119,7 @@ LAYOUT_SS_LIBS = $(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nld
 
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/13_final.odb scripts/make_gds.py build/tech/layers7.map
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/14_final.odb scripts/make_gds.py build/tech/layers7.map
 	python3 scripts/make_gds.py --def $(LAYOUT_DIR)/final.def --lef $(LAYOUT_LEFS) --map build/tech/layers7.map \
 		--gds $(LAYOUT_CELL_GDS) --empty '^fake' --top mfe_tile --out $@.part > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; rm -f $@.part; exit 1; }
@@ -162,7 +163,7 @@ HOLD_STUDY_DIR ?= build/hold_study
 
 hold-study: $(LAYOUT_DIR)/final.spef
 	@mkdir -p $(HOLD_STUDY_DIR)
-	python3 scripts/hold_classes.py $(LAYOUT_DIR)/final.v --list $(HOLD_STUDY_DIR)/chains.tsv
+	python3 scripts/hold_classes.py $(LAYOUT_DIR)/final.v --list $(HOLD_STUDY_DIR)/buffers.tsv
 	@for view in grt placement placement_routed extracted unrepaired ideal compare; do \
 		$(LAYOUT_ENV) HOLD_STUDY=$(HOLD_STUDY_DIR) HOLD_VIEW=$$view laypnr -threads $(LAYOUT_THREADS) \
 		-exit scripts/hold_correlation.tcl > $(HOLD_STUDY_DIR)/$$view.log 2>&1 \
