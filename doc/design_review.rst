@@ -18,7 +18,10 @@ P5 come from that review. They are covered by the IR attempts of runs r10
 to r13 and by the integration notes. C1 to C3 were found during the closure
 work on the release 1.0 layout. I1 to I5 come from the review of that
 layout's drop for release 1.1, and C4 was found while working on them. E1 to
-E5 come from the review of the release 1.2 ECO plan.
+E5 come from the review of the release 1.2 ECO plan. The ECO level and its
+sign-off configuration have left the main line since, so their rows name
+release 1.2's own targets and records. The review of the release 2.0 plan
+has a section of its own at the end.
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +386,9 @@ E5 come from the review of the release 1.2 ECO plan.
        before any hold buffer.
      - At most 1,000 cells added with hold buffers, checked first by a trial
        synthesis against the release netlist.
-     - Goal on ``cells_added`` in the ECO's configuration (723 added), trial
-       synthesis in record r21 (591 cells before the timing ECO, against an
-       estimate of about 500).
+     - Goal on ``cells_added`` in the ECO's configuration (766 added, record
+       r23), trial synthesis in record r21 (614 cells before the timing ECO,
+       against an estimate of about 500).
    * - E4
      - high
      - The patched design and the ``[frozen]`` table in the locked limits
@@ -403,3 +406,88 @@ E5 come from the review of the release 1.2 ECO plan.
        flops.
      - The ECO's patch stage log, ``make scan-sim`` on the ECO's netlist
        (``make eco-own-checks``), record r22.
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the same tile. It has release 1.2's credit
+status in the RTL, 64 groups of spare cells for metal-only fixes, and scan
+chains ordered by clock leaf once the tree is built, to cut the hold buffers
+on shift hops. One reviewer read its plan once, with the requirements, the
+whole plan and the sign-off's pages on ECOs, frozen checks and equivalence,
+and S1 to S5 come from that reading.
+
+The reviewer also expected about 60,800 cells after synthesis. We did not
+take that figure, because the RTL with the credit status synthesized to
+60,402 cells (record r23). Synthesis restructures the register block's
+response cones rather than adding the cones that release 1.2's ECO copied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - high
+     - The ECO level was to leave the main line while its limits file stayed
+       in the lock. The lock check wants an equal copy of every locked file,
+       so CI would fail on the first landing of the new base and on every one
+       after it, and the project cannot mend the lock itself.
+     - The ECO level's limits file left the lock in the same step as the
+       level left the main line, so the lock holds no file of the ECO level.
+     - ``signoff lock`` in CI (``make signoff-ci``) on the first landing
+       without the ECO level.
+   * - S2
+     - medium
+     - Spare flops off the chains, with D, SI and SE tied and QN open, are
+       dead logic that a later netlist comparison sweeps away (64 flops in
+       neither netlist). A fix that uses one would leave a state bit that no
+       chain loads or unloads, and stitching it in by metal would lengthen one
+       chain, flip its inversion and add two hops between leaves.
+     - Every spare flop has D tied low and sits on a scan chain of its
+       domain, spread so that the 16 core chains stay balanced within one
+       flop (813 or 814 flops, ring chain 217). It is a sink of its domain's
+       tree and is held (``dont_touch``) once the tree is built.
+     - The spare check of ``make layout-check``
+       (``scripts/check_floorplan.py``, count by kind and domain) and
+       ``make scan-sim`` through every chain with the spares on it, on the
+       release 2.0 layout, record r27.
+   * - S3
+     - medium
+     - The hold buffer classes did not add up (3,014 + 850 + 406 + 246 =
+       4,516 against 4,441 buffers, taken from two different layouts), and a
+       total cap of 2,400 with at most 1,000 on scan hops left 1,400 for
+       classes that held 1,427 to 1,502 and that the plan only reported, so
+       the cap would fail even with every planned step done.
+     - ``hold_classes.py`` counts each buffer once, by its first load, so
+       that the classes add up to the total. Release 1.2's table is the
+       baseline. The targets are at most 1,000 buffers on scan hops and no
+       other class above its baseline, so the total falls by at least the
+       cut on scan hops.
+     - ``make hold-classes`` (``hold_classes.py``) on the routed netlists of
+       release 1.2 (record r25) and release 2.0 (record r27).
+   * - S4
+     - low
+     - With every spare flop on the core tree, a metal fix in the ring node
+       that needs one more register bit would put a core-clock flop among
+       ring-domain logic, with two unsynchronized crossings.
+     - The two groups nearest the ring node carry a ``ring_clk`` flop on the
+       ring tree and the ring chain. The other 62 carry ``core_clk`` flops.
+     - The spare count by domain in ``make layout-check`` and the sign-off's
+       ``crossings``, record r27.
+   * - S5
+     - low
+     - The budget counted 640 spare cells for groups of twelve (768), started
+       power from release 1.1's 87.2 mW rather than release 1.2's 85.9 mW,
+       and said that spares do not switch, while the spare flops sit on a
+       running clock.
+     - 768 spare cells. Power starts from release 1.2's sign-off figure, and
+       the spare flops' clock pins (about 0.3 mW) are weighed against the
+       hold buffers removed from scan hops, whose inputs toggle with their
+       flops in functional mode.
+     - The sign-off's ``power`` on the release 2.0 layout against release
+       1.2's 85.9 mW, record r27.

@@ -207,7 +207,7 @@ Address           Name                 Access       Reset             Contents
 0x1200            ``INFO``             R            ``DESC_DEPTH``    bits 3:0 ``DESC_DEPTH``,
                                                                       other bits 0
 0x1300 to 0x130F  ``CREDIT``           R, W resets  0x0808            for output link
-                  (release 1.2 only)   the mark                       ``o = address[3:0]``, bits
+                                       the mark                       ``o = address[3:0]``, bits
                                                                       3:0 its credit count (0 to
                                                                       8), bits 11:8 its mark,
                                                                       other bits 0
@@ -230,10 +230,10 @@ destinations are all unreachable counts in both ``ERR_UNREACHABLE`` and
 Credit status
 -------------
 
-``CREDIT`` exists from release 1.2 on. In release 1.1 its addresses are
-unmapped and answer ``BAD_ADDRESS``. It lets the control software tell an
-output whose link partner has stopped returning credits (count and mark stay
-at 0) from one that is only busy (the count moves and the mark dips).
+``CREDIT`` lets the control software tell an output whose link partner has
+stopped returning credits (count and mark stay at 0) from one that is only
+busy (the count moves and the mark dips). Release 1.2 added it, and on
+releases 1.0 and 1.1 its addresses are unmapped and answer ``BAD_ADDRESS``.
 
 The count field is the output's credit counter itself, the one that the
 allocator spends and that ``tx_credit`` refills (section Output links). The
@@ -291,20 +291,21 @@ Ring-to-core crossing
 The ring node and the register block meet through a four-phase handshake with
 held data. Both control signals pass through two-flop synchronizers.
 
-========================  ====  ================================================
-Signal                    From  Meaning
-========================  ====  ================================================
-``ring_request``          ring  a request is waiting, reset low
-``ring_request_frame``    ring  the request frame, held, no reset
-``core_ack``              core  the request is done, reset low
-``core_response_status``  core  status of the response, held, no reset
-``core_response_data``    core  read data of the response, held, no reset
-``core_response_credit``  core  from release 1.2: a ``CREDIT`` access (its
-                                status is then ``OK``) and a read's count
-                                and mark, held with the response, no reset
-``core_reset_n``          core  the core's synchronized reset, the ring node's
-                                core-in-reset flag
-========================  ====  ================================================
+============================  ====  ============================================
+Signal                        From  Meaning
+============================  ====  ============================================
+``ring_request``              ring  a request is waiting, reset low
+``ring_request_frame``        ring  the request frame, held, no reset
+``core_ack``                  core  the request is done, reset low
+``core_response_status``      core  status of the response, held, no reset
+``core_response_data``        core  read data of the response, held, no reset
+``core_response_credit_hit``  core  a ``CREDIT`` access, whose status is then
+                                    ``OK``, held, no reset
+``core_response_credit``      core  count and mark of a ``CREDIT`` read, 0 for
+                                    a write, held, no reset
+``core_reset_n``              core  the core's synchronized reset, the ring
+                                    node's core-in-reset flag
+============================  ====  ============================================
 
 A request goes through four phases:
 
@@ -436,6 +437,11 @@ resource, or says that their order is free.
 | a grant and a ``tx_credit``    | The pulse is counted one cycle after the pin.  |
 | pulse on one output            | When it is counted in the cycle of a grant on  |
 |                                | that output, the count does not change.        |
++--------------------------------+------------------------------------------------+
+| a ``CREDIT`` access and a      | The access takes the count at its capture      |
+| grant or a ``tx_credit`` pulse | edge ``C``. Section Credit status gives what   |
+| on that output                 | a grant or a returned credit in the cycle      |
+|                                | after ``C`` leaves in the mark.                |
 +--------------------------------+------------------------------------------------+
 | a ``REACH`` write and link     | Descriptors formed in the cycle of the write   |
 | choice reading the map         | and in the next cycle use the old row. From    |

@@ -127,7 +127,7 @@ link choice             1      16 x 16 reachability map in flops, and for each
 descriptor queue        16     ``DESC_DEPTH`` entries of {slot, residual output
                                bitmap} in arrival order
 allocator               1      one request per input, round-robin grant per
-                               output, output credit counters
+                               output, output credit counters and their marks
 read stream             16     reads a granted cell once, a word every other
                                cycle, and sends each beat to all granted outputs
 crossbar                1      16 x 16, 32 bits, each output holding one stream
@@ -156,7 +156,10 @@ and ``slot_free_valid`` with ``slot_free_index`` when the last stream of a cell
 has read word 7. The ingress counts the descriptor entries it has reserved per
 link, so the egress queue cannot overflow. ``slot_word_count`` tells each
 stream how many words of the current cell a slot holds, and ``credit_count``
-gives link choice the output credit counts.
+gives link choice the output credit counts. The register block reaches the
+allocator's credit status through ``credit_select`` (the output) and
+``credit_write``, and ``credit_status`` brings back its count and mark
+(section Credit status).
 
 Pipeline and latency
 ====================
@@ -282,6 +285,43 @@ counter, so that of two links with equal credits each wins in half of the
 cycles. A destination with no reachable link is removed from the cell.
 Two destinations that choose the same link give one copy on it.
 
+Credit status
+-------------
+
+The ``CREDIT`` registers at 0x1300 to 0x130F (Tile interface, section Credit
+status) let the chip's control software tell an output whose link partner has
+stopped returning credits from one that is only busy. Each register shows the
+output's credit count and its mark, the lowest count since the last write to
+the register or the core reset.
+
+The count field is the allocator's credit counter itself. Link choice keeps
+its own registered copy of the counts, but that copy resets to 0, so a mark
+fed from it would read 0 after every core reset. Each output has a 4-bit mark
+register beside its counter, reset to 8 like the counter. At each edge it
+takes the lower of itself and the counter, and a write to the output's
+``CREDIT`` loads it with the counter instead. The read takes the lower of the
+mark register and the counter, so that the history includes the count that
+the read returns and the mark never reads above the count. No logic joins the
+credit loop (grant, count and availability in one cycle). The marks, their
+compares and the 16:1 read multiplexer only add loads to the counters.
+
+The register block sends the address nibble and a write strobe to the
+allocator, and 8 bits of count and mark come back, instead of 128 wires from
+the marks to the register block. The register block's ordinary response logic
+answers a ``CREDIT`` address ``BAD_ADDRESS`` with data 0. Nine flops beside
+the response registers (``core_response_credit`` and
+``core_response_credit_hit``) are loaded at the same edge, and the ring node
+puts ``OK`` and the count and mark into the response in place of the ordinary
+status and data. This form comes from release 1.2, where it left the response
+cones of the other registers on release 1.1's layout as they were. With the
+read multiplexer extended instead, synthesis rebuilt the whole response cone,
+and release 1.2 would have added about 800 cells to that layout before any
+hold buffer (record r21).
+
+A write restarts the history whatever its mask and data, so a ``CREDIT``
+write that runs twice after a core reset is as harmless as a counter clear
+that runs twice.
+
 Table updates
 -------------
 
@@ -333,6 +373,13 @@ cycle it came to about 1,025 ps, so arbitration now ends in a register at the
 macros' pin edge and the address travels in the next cycle. Its slack is
 checked on the table address pins after placement.
 
+After routing, a repair stage fixes setup and then hold at SS and FF on
+extracted wires, with a hold margin of 2 ps. We compared the flow's hold at FF
+with the sign-off's endpoint by endpoint on release 1.1 (``make
+hold-correlation``), and the 102 endpoints under 10 ps in the flow read at
+most 1.46 ps lower in the sign-off. A larger margin only pads endpoints that
+already meet hold.
+
 Cells and area
 --------------
 
@@ -375,6 +422,18 @@ cells and macros, 51% of the frozen core of 207.36 x 147.96 um in a die of
 211.68 x 152.28 um. The hold buffers were 23,085 and the utilization 57%
 before hold repair was set to the margins that extraction supports
 (record r13).
+
+With the credit status (64 marks and nine response flops), the RTL
+synthesizes to 60,402 standard cells (record r23). Release 1.2 added this
+function as an ECO on release 1.1's routed layout, and release 2.0 has it in
+the RTL and builds a new layout. Release 1.1 holds no spare cells, so release
+1.2 added 766 cells at free sites (614 for the function, 35 buffers of the
+setup and slew repair and 117 hold buffers), removed 25, rerouted 2,128 nets
+and moved or resized no cell of release 1.1 (record r22). Utilization rose
+from 50.9% to 51.2% of the core.
+
+Release 2.0 adds 768 spare cells (section Spare cells). A group takes
+5.35 um of row (1.44 um2), so the 64 groups take 92 um2, 0.3% of the core.
 
 Credits and buffers
 -------------------
@@ -469,9 +528,10 @@ codes are in the Tile interface. Each node answers only the requests addressed
 to it, so tiles can be added without a central decoder (Wire-Speed Multicast
 Switching Fabric, section Register system).
 
-The map holds the group bitmaps, the reachability map and saturating error
-counters. No read has a side effect, and a masked write applied twice gives the
-same result, so any request can safely run twice. The response to a table
+The map holds the group bitmaps, the reachability map, saturating error
+counters and the output credit status. No read has a side effect, and a
+masked write applied twice gives the same result, so any request can safely
+run twice. The response to a table
 write is sent after the write has landed. A counter clear and an event of that
 counter in the same cycle leave the counter holding that cycle's events, so no
 event is lost.
@@ -542,10 +602,11 @@ Clock                  Period  Use
 both, mode ``shift``   10 ns   scan shift
 =====================  ======  ==============================================
 
-Six signals cross between the domains. ``ring_request``, ``core_ack`` and the
-core's synchronized reset (the ring node's core-in-reset flag) pass through
-``mfe_sync``. ``ring_request_frame``, ``core_response_status`` and
-``core_response_data`` are held and are sampled only after their control
+Eight signals cross between the domains. ``ring_request``, ``core_ack`` and
+the core's synchronized reset (the ring node's core-in-reset flag) pass
+through ``mfe_sync``. ``ring_request_frame``, ``core_response_status``,
+``core_response_data``, ``core_response_credit_hit`` and
+``core_response_credit`` are held and are sampled only after their control
 signal has been synchronized. All paths between the two clocks are bound to
 909 ps with clock latency ignored, and their hold checks are dropped. The core
 first uses the frame two core edges after the earliest edge that can see the
@@ -742,15 +803,84 @@ the rail ends and gave the middle buffer columns more supply. The final
 figures are in record r19: 2.84% on VDD and 2.50% on VSS at the
 specification's power (5.41% and 4.53% at the sign-off's).
 
+Spare cells
+-----------
+
+From release 2.0 the tile holds 64 groups of spare cells, so that a later fix
+can be made in the metal layers alone. The groups stand on an 8 x 8 grid over
+the core, columns 0 to 7 from west to east and rows 0 to 7 from south to
+north. The point of column ``c`` and row ``r`` lies (``c`` + 0.5) x 25.92 um
+east and (``r`` + 0.5) x 18.495 um north of the core's south-west corner, and
+its group is placed at the free sites nearest to it, outside the macro halos,
+the pin-side zones and a 3 um band inside the core's edges. Every standard cell must lie within 20 um of a group.
+No cell is more than half a grid diagonal (15.9 um) from a grid point, which
+leaves about 4 um for groups that a macro pushes off their points.
+
+A group holds twelve LVT cells (suffix ``_ASAP7_75t_L``), named
+``spare_<column>_<row>_<kind>``.
+
+=============  ========  ====================================================
+Kind           Cell      Connection
+=============  ========  ====================================================
+inv0, inv1     INVx2     inputs on the tie net, output open
+nand0, nand1   NAND2x1   inputs on the tie net, output open
+nor0, nor1     NOR2x1    inputs on the tie net, output open
+aoi22          AOI22x1   inputs on the tie net, output open
+oai22          OAI22x1   inputs on the tie net, output open
+xor2           XOR2x1    inputs on the tie net, output open
+buf            BUFx4     input on the tie net, output open
+flop           SDFHx1    D on the tie net, CLK on its domain's clock tree, SE
+                         on ``scan_en``, SI and QN on a scan chain
+tielo          TIELOx1   L drives the tie net ``spare_<column>_<row>_tie``
+=============  ========  ====================================================
+
+The tie net drives nothing but the group's own inputs, and the open outputs
+have no net. The groups are added after global placement, and the gates and
+tie nets are held (``dont_touch``) from then on, so that no repair or
+dead-logic removal takes them. The flop is a sink of its domain's tree and sits
+on a chain like any other scan flop, so a fix that uses it rewires only D and
+its functional load, and the flop stays scanned. It is held only once the tree
+is built, because the tree builder stops on a held sink. The two groups
+nearest the ring node (``u_ring_node``) carry a ``ring_clk`` flop on the ring
+chain, so that a fix inside the ring node needs no crossing. The other 62
+carry ``core_clk`` flops on the core chains. That is 768 cells, 64 of each
+kind.
+
 Test
 ====
 
 The tile has full scan with SDFHx1 flops. This cell has only a QN output, so
 each flop inverts and a chain's data alternates in polarity along it. There
-are 16 balanced core chains (``scan_in[15:0]`` to ``scan_out[15:0]``, 804 or
-805 flops each) and one ring chain (``scan_in[16]`` to ``scan_out[16]``, 215
-flops), so no chain crosses a clock domain (record r14). The chains are stitched
-by location after placement, and the RTL only carries the ports.
+are 16 core chains (``scan_in[15:0]`` to ``scan_out[15:0]``), balanced within
+one flop, and one ring chain (``scan_in[16]`` to ``scan_out[16]``), so no
+chain crosses a clock domain. The RTL only carries the ports.
+
+=========  ==================  ==========  =====================================
+Release    Core chains         Ring chain  Source
+=========  ==================  ==========  =====================================
+1.0, 1.1   804 or 805 flops    215 flops   record r14
+1.2        809 or 810 flops    215 flops   record r23, with four credit marks on
+                                           each core chain and the nine
+                                           response flops one each on the
+                                           shortest
+2.0        813 or 814 flops    217 flops   target, with the 62 core and two ring
+                                           spare flops
+=========  ==================  ==========  =====================================
+
+The chains are stitched by location after placement and stitched again by
+clock leaf once the tree is built. Consecutive flops of a chain then share a
+leaf buffer wherever they can, and the chain moves from leaf to leaf along a
+short walk. Each chain keeps its strip and its direction (north along the
+strip's west half and south along its east half), so it still starts and ends
+near its pins, and a leaf is split only where a strip ends. A shift hop
+inside a leaf sees only that leaf's own skew, so it needs little or no hold
+repair.
+
+The hold buffers are counted by class on the routed netlist (``make
+hold-classes``), each buffer once, by its first load, so that the classes add
+up to the total. Release 1.2's class table (record r25) is the baseline.
+Release 2.0 must have at most 1,000 hold buffers on scan shift hops and no
+other class above its baseline.
 
 The RTL ties ``scan_out`` low. The stitch stage drives each ``scan_out``
 through an AND gate with ``scan_en``, so the port is low in functional mode
@@ -772,79 +902,6 @@ Clock gates are ICG cells behind ``mfe_clock_gate``, with the test enable on
 gearbox registers, the read streams, the crossbar stage and the register block.
 In the ``shift`` mode both clocks run at 100 MHz with 4.0 ns port delays.
 
-Release 1.2: credit status
-==========================
-
-Release 1.2 adds the ``CREDIT`` registers at 0x1300 to 0x130F (Tile
-interface, section Credit status) as a functional ECO on the routed database
-of release 1.1, which is frozen. The chip's control software can then tell an
-output whose link partner has stopped returning credits from one that is only
-busy. Release 1.1's RTL, constraints and flow stay as they were, and ``make``
-still builds its DEF with the checksum that record r19 gave.
-
-The count field is the allocator's credit counter itself. Link choice keeps
-its own registered copy of the counts, but that copy resets to 0, so a mark
-fed from it would read 0 after every core reset. Each output has a 4-bit mark
-register beside its counter. At each edge it takes the lower of itself and
-the counter, and a write to the output's ``CREDIT`` loads it with the
-counter. The read takes the lower of the mark register and the counter, so
-that the history includes the count that the read returns and the mark never
-reads above the count. No logic joins the credit loop (grant, count and
-availability in one cycle). Each counter bit drives one added buffer, and the
-marks, their compares and the 16:1 read multiplexer hang on that buffer.
-
-The register block sends the address nibble and a write strobe to the
-allocator, and 8 bits of count and mark come back. The old response logic
-answers a ``CREDIT`` address ``BAD_ADDRESS`` with data 0, as release 1.1 does.
-Nine new flops beside the response registers (``core_response_credit`` and
-``core_response_credit_hit``) are loaded at the same edge, and the ring node
-puts ``OK`` and the count and mark into the response in place of the old
-status and data. We chose this form so that the old response cones stay as
-they are. With the read multiplexer extended instead, synthesis rebuilt the
-whole response cone, and the ECO would have copied about 800 cells before any
-hold buffer (record r21).
-
-The 64 marks and the 9 response flops are scan flops on the core chains. Each
-of the 16 chains takes four marks, and the response flops go one each to the
-shortest chains, so that the chains hold 809 or 810 flops. They take their
-clocks from the leaves that clock the credit counters and the old response
-registers.
-
-The ECO itself is a sequence of scripted stages on release 1.1's routed
-database (``make eco-layout``):
-
-#. The patch in ``eco/`` is applied to a copy of the RTL, the testbench and the
-   model, and the copy is synthesized with the release's script and settings.
-#. The two netlists are compared register by register. Synthesis rebuilds
-   most cones of the patched design in another form, so the cones that are
-   copied are those of the new registers and of the registers that the patch
-   changes (the ring node's response registers). Inside each cone, every net
-   that the old netlist builds in the same way is taken from the routed
-   database. The old cones that lose their last load are removed. The
-   equivalence runs prove that nothing else changed.
-#. The new cells start at the mean place of the cells that they connect to
-   and are legalized with every start cell locked. The fillers of the start
-   give way only where a new cell stands.
-#. The new flops join their clock leaves and the scan chains, and the changed
-   nets are routed incrementally.
-#. The timing ECO repairs setup and then hold at FF on extracted wires, on
-   every endpoint that misses the margin of 2 ps, old or new. The start's
-   cells keep their sizes and places, so the repair adds buffers only.
-#. Fill, GDS and the views follow as for release 1.1.
-
-The ECO added 766 cells (614 from the patch, 35 buffers of the setup and
-slew repair and 117 hold buffers), removed 25 and rerouted 2,128 nets, and
-moved or resized no cell of release 1.1 (record r22). Utilization rose from
-50.9% to 51.2% of the core. The hold margin of 2 ps comes from comparing the
-flow's hold at FF with the sign-off's endpoint by endpoint on release 1.1:
-the endpoints under 10 ps in the flow read at most 1.46 ps lower in the
-sign-off.
-
-The sign-off configuration ``signoff/mfe_tile_eco1.toml`` has the same limits
-as the tile's and a ``[frozen]`` table. Ports, pins, pin order, outline,
-placement and the clock tree of release 1.1 are kept, except for the removed
-gates and the added flops, which it lists by name.
-
 Verification
 ============
 
@@ -861,8 +918,10 @@ Run                      Figure              What it checks
 ``+test=workload``       ``throughput_pct``  400 cell times at full rate on every input,
                                              unicast, input ``i``'s ``n``-th cell to
                                              destination (``i`` + ``n``) mod 16, random
-                                             start phases. It also gives the activity
-                                             for power.
+                                             start phases, with 32 ``CREDIT`` reads and
+                                             some writes, each read checked against the
+                                             model and mark <= count. It also gives the
+                                             activity for power.
 ``+test=latency``        ``latency_cycles``  single cells on an idle tile, every input to
                                              every output
 ``+test=back_to_back``                       two inputs to one output, and eight cells in
@@ -895,28 +954,24 @@ Run                      Figure              What it checks
                                              back to back with the core clock slowed
                                              below the ring clock, so that the node
                                              must wait for the last acknowledge to
-                                             fall
+                                             fall, unmapped addresses, and a
+                                             ``CREDIT`` write answered ``OK``
 ``+test=resets``                             each reset alone in mid-traffic and at each
                                              handshake phase (each request answered at
                                              most once, nothing written without a
                                              request), a transfer in the first cycle
                                              after each reset, identity map and zero
-                                             counters read right after a core reset
+                                             counters read right after a core reset,
+                                             20 ``CREDIT`` writes around a core reset,
+                                             each answered once, and every ``CREDIT``
+                                             0x0808 after it
 ``+test=errors``                             header check failure, bad destination, empty
                                              group, no reachable link, credit overrun,
                                              cuts at beats 1, 2 and 9 into reused slots
                                              (no old data), a slot freed by a drop in the
                                              cycle in which another is freed by a read
-=======================  ==================  ===========================================
-
-Release 1.2's testbench, which the patch in ``eco/`` brings, adds a run for
-the ``CREDIT`` registers and uses them in three others.
-
-=======================  ==================  ===========================================
-Run                      Figure              What it checks
-=======================  ==================  ===========================================
 ``+test=credit``                             0x0808 after power-up and after a core
-                                             reset; outputs 0 to 7 given 1 to 8 cells
+                                             reset; outputs 0 to 7 given k = 1 to 8 cells
                                              with their credits withheld read count
                                              and mark 8 - k; after the credits return
                                              the count reads 8 and the mark holds until
@@ -927,12 +982,6 @@ Run                      Figure              What it checks
                                              reads with a grant, a returned credit or
                                              both at each edge from ``C - 2`` to
                                              ``C + 2``, each read exact
-``+test=workload``       ``throughput_pct``  as above, with 32 ``CREDIT`` reads and some
-                                             writes under full-rate traffic, each
-                                             checked against the model, mark <= count
-``+test=resets``                             as above, with 20 ``CREDIT`` writes around
-                                             a core reset, each answered once, and
-                                             every ``CREDIT`` 0x0808 after it
 =======================  ==================  ===========================================
 
 The model tracks each output's count edge by edge and finds the capture edge
@@ -960,8 +1009,9 @@ four-state reset simulation in the simulator in which no control output is
 unknown after reset, a check that the flops cleared by a reset pin reach only
 their own synchronizer's next flop (``make reset-tree``, on the synthesized
 and the routed netlists), flat timing across the units, the insertion and skew
-measurement, and a check of the placed design against the floorplan and scan
-targets of this document.
+measurement, a check of the placed and the final design against the
+floorplan, spare cell and scan targets of this document (spares counted by
+group, kind and clock domain), and the count of hold buffers by class.
 
 The link credit and ordering rules are model-checked in Murphi before the
 allocator's RTL is written. One model covers the messages (cells, credits,
