@@ -205,6 +205,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--added-since", help="a DEF of the start of an ECO: cells not in it are drawn in black")
+    parser.add_argument("--groups", help="a pattern such as 'spare_(\\d+)_(\\d+)_': each group of cells that it"
+                        " matches is drawn as a black box")
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef)
@@ -227,6 +229,15 @@ def main():
     start_names = None
     if args.added_since:
         start_names = {name for name, _, _ in read_def(args.added_since)[2]}
+    groups = {}
+    if args.groups:
+        pattern = re.compile(args.groups)
+        for name, box in cells.items():
+            match = pattern.match(name)
+            if match:
+                groups[match.group(0)] = groups[match.group(0)] + box if match.group(0) in groups else box
+        if not groups:
+            raise SystemExit(f"{args.def_path}: no cell matches {args.groups}")
 
     # layout
     layout = db.Layout()
@@ -250,6 +261,8 @@ def main():
             # enlarged so that a single cell shows at the picture's scale
             top.shapes(added_layer).insert(box.enlarged(round(0.4 * units), round(0.4 * units)))
             added += 1
+    for box in groups.values():
+        top.shapes(added_layer).insert(box.enlarged(round(0.8 * units), round(0.8 * units)))
     for box in macros:
         top.shapes(macro_layer).insert(box)
     for layer, width, x1, y1, x2, y2 in stripes:
@@ -269,7 +282,9 @@ def main():
                 ("M6 supply strap", m6_layer), ("M7 supply strap", m7_layer)]
     if start_names is not None:
         entries.append(("ECO cells", added_layer))
-    columns = LEGEND_COLUMNS if start_names is None else LEGEND_COLUMNS_ECO
+    if groups:
+        entries.append(("spare group", added_layer))
+    columns = LEGEND_COLUMNS if start_names is None and not groups else LEGEND_COLUMNS_ECO
     for index, (label, layer) in enumerate(entries):
         x = die_box.left + round(columns[index // 4] * die_box.width())
         y = die_box.bottom - row * (index % 4 + 1) - row // 2
@@ -316,6 +331,8 @@ def main():
         print(f"  {colour}  {counts[index]:6d}  {label}")
     if start_names is not None:
         print(f"added since {args.added_since}: {added} cells")
+    if groups:
+        print(f"groups matching {args.groups}: {len(groups)}")
 
 
 if __name__ == "__main__":

@@ -152,6 +152,21 @@ def spare_flops(netlist, chains):
     return spares, faults
 
 
+def read_places(path):
+    """Origin of each placed component of a DEF, in um."""
+    places = {}
+    units = 1000.0
+    component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = component.match(line)
+            if match:
+                places[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return places
+
+
 def stitch_lengths(path):
     lengths = {}
     with open(path) as handle:
@@ -167,6 +182,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--stitch-log", help="stitch stage log whose lengths must agree")
     parser.add_argument("--output", help="chain table for the scan testbench")
+    parser.add_argument("--def", dest="def_path", help="placed layout: hop lengths and hops between clock leaves")
     args = parser.parse_args()
 
     netlist = read_netlist(args.netlist)
@@ -187,6 +203,26 @@ def main():
         on_chain[chain] = on_chain.get(chain, 0) + 1
     for chain, length, inversion in chains:
         print(f"chain {chain:2d}: {length:4d} flops, inversion {inversion}, {on_chain.get(chain, 0)} spare")
+    if args.def_path:
+        places = read_places(args.def_path)
+        flops = netlist[0]
+        total_hops = total_leaf_hops = 0
+        total_length = 0.0
+        for chain, order, _ in traced:
+            order = [instance.replace("\\", "") for instance in order]
+            missing = [instance for instance in order if instance not in places]
+            if missing:
+                faults.append(f"chain {chain}: {len(missing)} flops not placed in {args.def_path}, first {missing[0]}")
+                continue
+            clock = {instance.replace("\\", ""): pins.get("CLK") for instance, pins in flops.items()}
+            leaf_hops = sum(1 for first, second in zip(order, order[1:]) if clock[first] != clock[second])
+            length = sum(abs(places[first][0] - places[second][0]) + abs(places[first][1] - places[second][1])
+                         for first, second in zip(order, order[1:]))
+            total_hops += max(0, len(order) - 1)
+            total_leaf_hops += leaf_hops
+            total_length += length
+            print(f"chain {chain:2d}: {leaf_hops} of {len(order) - 1} hops between clock leaves, {length:.0f} um")
+        print(f"hops: {total_leaf_hops} of {total_hops} between clock leaves, {total_length:.0f} um from flop to flop")
     clocks = [clock for _, clock in spares.values()]
     print(f"spare flops: {len(spares)}, {clocks.count('core_clk')} on core_clk, {clocks.count('ring_clk')} on ring_clk, "
           f"{on_chain.get(None, 0)} on no chain")
