@@ -81,7 +81,7 @@ $(LAYOUT_DIR)/mfe_tile_placement.png: $(LAYOUT_DIR)/9_repair.odb flow/picture.tc
 # The README picture, drawn from the final DEF without signal wiring
 readme-picture: $(LAYOUT_DIR)/14_final.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(LAYOUT_DIR)/final.def --lef $(LAYOUT_LEFS) \
-		--out doc/mfe_tile_layout.png > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1 \
+		--groups 'spare_[0-9]+_[0-9]+_' --out doc/mfe_tile_layout.png > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/readme_picture.log; exit 1; }
 	tail -n 12 $(LAYOUT_DIR)/logs/readme_picture.log
 	test -s doc/mfe_tile_layout.png
