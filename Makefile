@@ -256,8 +256,9 @@ lef-pins-fails:
 # gap that the flow's hold margin must cover near the margin.
 HOLD_CORRELATION_DIR ?= build/checks/hold_correlation
 HOLD_SIGNOFF_TABLE ?= build/signoff/mfe_tile/timing/func/FF/sta.tsv
+HOLD_MARGIN = $(shell sed -n 's/^set eco_hold_margin \([0-9.]*\)$$/\1/p' flow/settings.tcl)
 
-.PHONY: hold-correlation
+.PHONY: hold-correlation hold-correlation-fails
 
 hold-correlation:
 	mkdir -p $(HOLD_CORRELATION_DIR)
@@ -265,8 +266,21 @@ hold-correlation:
 		HOLD_LEFS="$(LAYOUT_LEFS)" HOLD_LIBS="$(LAYOUT_SS_LIBS)" HOLD_REPORT=$(HOLD_CORRELATION_DIR)/own_ff.rpt \
 		openroad -no_init -threads 2 -exit scripts/hold_endpoints.tcl > $(HOLD_CORRELATION_DIR)/own.log 2>&1 \
 		|| { tail -n 5 $(HOLD_CORRELATION_DIR)/own.log; exit 1; }
+	@test -n "$(HOLD_MARGIN)" || { echo "hold-correlation: no eco_hold_margin in flow/settings.tcl"; exit 1; }
 	python3 scripts/hold_correlation.py --own $(HOLD_CORRELATION_DIR)/own_ff.rpt --signoff $(HOLD_SIGNOFF_TABLE) \
-		| tee $(HOLD_CORRELATION_DIR)/correlation.txt
+		--margin $(HOLD_MARGIN) > $(HOLD_CORRELATION_DIR)/correlation.txt; status=$$?; \
+		cat $(HOLD_CORRELATION_DIR)/correlation.txt; exit $$status
+
+# The sign-off's table with every hold slack 5 ps lower must fail the margin.
+hold-correlation-fails:
+	mkdir -p $(HOLD_CORRELATION_DIR)/bad
+	python3 tests/cases/hold_table_shifted.py $(HOLD_SIGNOFF_TABLE) $(HOLD_CORRELATION_DIR)/bad/sta.tsv 5
+	@if python3 scripts/hold_correlation.py --own $(HOLD_CORRELATION_DIR)/own_ff.rpt \
+		--signoff $(HOLD_CORRELATION_DIR)/bad/sta.tsv --margin $(HOLD_MARGIN) > $(HOLD_CORRELATION_DIR)/bad/correlation.txt; then \
+		echo "hold_correlation passed a sign-off table 5 ps lower"; exit 1; \
+	elif grep -q '^FAIL margin: the sign-off reads .* beyond the margin of $(HOLD_MARGIN) ps$$' $(HOLD_CORRELATION_DIR)/bad/correlation.txt; then \
+		echo "hold_correlation rejected the table 5 ps lower for the margin, as it must"; \
+	else cat $(HOLD_CORRELATION_DIR)/bad/correlation.txt; exit 1; fi
 
 # The spare checks must reject copies of the layout for exactly their faults,
 # beside any that the layout itself has: the floorplan check a DEF without a
@@ -381,6 +395,7 @@ own-ir:
 own-hold:
 	$(MAKE) --no-print-directory hold-classes
 	$(MAKE) --no-print-directory hold-correlation
+	$(MAKE) --no-print-directory hold-correlation-fails
 
 # The release run, whose bars allow nothing open
 release-signoff: gds views

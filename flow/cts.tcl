@@ -338,6 +338,31 @@ proc walk_leaf {flops x y} {
   return $ordered
 }
 
+# A leaf below a clock gate comes 20 ps or more after the tree's mean
+# arrival, from which the scan inputs' minimum delay counts.
+proc gated_leaf {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # Leaves of a strip: (leaf, flops) pairs, in the strip's walk
 proc walk_strip {segments start_x start_y} {
   set located {}
@@ -357,10 +382,20 @@ proc walk_strip {segments start_x start_y} {
     }
     incr count [llength [lindex $entry 0 1]]
   }
+  # The chain starts on the southmost ungated leaf of the west half.
+  set west [lsort -real -index 2 $west]
+  set index 0
+  foreach entry $west {
+    if {![gated_leaf [lindex $entry 0 0]]} {
+      set west [linsert [lreplace $west $index $index] 0 $entry]
+      break
+    }
+    incr index
+  }
   set x $start_x
   set y $start_y
   set ordered {}
-  foreach entry [concat [lsort -real -index 2 $west] [lsort -real -decreasing -index 2 $east]] {
+  foreach entry [concat $west [lsort -real -decreasing -index 2 $east]] {
     set flops [walk_leaf [lindex $entry 0 1] $x $y]
     lassign [centre_of [lindex $flops end]] x y
     set ordered [concat $ordered $flops]

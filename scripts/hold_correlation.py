@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--own", required=True, help="the flow's endpoint report (ps, as the kit's Liberty gives time)")
     parser.add_argument("--signoff", required=True, help="the sign-off's timing table of the same corner")
     parser.add_argument("--near", type=float, default=20.0, help="endpoints under this own slack (ps) are listed")
+    parser.add_argument("--margin", type=float,
+                        help="the flow's hold margin (ps): fail where the sign-off reads lower by more, under 10 ps")
     args = parser.parse_args()
 
     own = own_slacks(args.own)
@@ -71,6 +73,18 @@ def main():
     low_signoff = min(common, key=lambda name: signoff[name])
     print(f"worst own: {own[low_own]:+.2f} ps at {low_own} (sign-off {signoff[low_own]:+.2f})")
     print(f"worst sign-off: {signoff[low_signoff]:+.2f} ps at {low_signoff} (own {own[low_signoff]:+.2f})")
+    if args.margin is not None:
+        under = [name for name in common if own[name] < 10.0]
+        if not under:
+            print("FAIL margin: no endpoint under 10 ps in the own timing to judge it by")
+            return 1
+        worst = max(under, key=lambda name: offsets[name])
+        if offsets[worst] > args.margin:
+            print(f"FAIL margin: the sign-off reads {offsets[worst]:.2f} ps lower than the flow at {worst}, "
+                  f"beyond the margin of {args.margin:g} ps")
+            return 1
+        print(f"PASS margin: under 10 ps the sign-off reads at most {offsets[worst]:.2f} ps lower, "
+              f"within the margin of {args.margin:g} ps")
     return 0
 
 
