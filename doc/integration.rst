@@ -241,12 +241,17 @@ flop of a chain. Clock gates open while ``scan_en`` is high.
 =============  ======================================  ============  ==========
 Chains         Ports                                   Clock         Length
 =============  ======================================  ============  ==========
-16 core        ``scan_in[15:0]``, ``scan_out[15:0]``   ``core_clk``  804 or 805
+16 core        ``scan_in[15:0]``, ``scan_out[15:0]``   ``core_clk``  813 or 814
                                                                      flops each
-1 ring         ``scan_in[16]``, ``scan_out[16]``       ``ring_clk``  215 flops
+1 ring         ``scan_in[16]``, ``scan_out[16]``       ``ring_clk``  217 flops
 =============  ======================================  ============  ==========
 
-The lengths come from the layouts of runs r14 and r19. Each
+The lengths are those of release 2.0 and include the 64 spare flops, four
+or five on each core chain and two on the ring chain (release 1.0 and 1.1:
+804 or 805 and 215; release 1.2: 809 or 810 and 215). The chains are
+stitched by clock leaf once the clock tree is built, so the flop order
+changes from one layout to the next: take it from the release's
+``mfe_tile.v``, not from an earlier release. Each
 ``scan_out`` passes an AND gate with ``scan_en``, so it is low in functional
 mode. Shift runs at 100 MHz on both
 clocks in mode ``shift``, with ``scan_en`` high and ``test_mode`` high.
@@ -332,38 +337,48 @@ own drivers into the pins against a minimum input delay of 0 from the
 tile's mean clock arrival; any driver's own delay covers the 4.9 ps at TT.
 In release 1.0 the same figures were +4.0, -0.4 and +0.5 ps.
 
-Release 1.2
+Spare cells
 ===========
 
-Release 1.2 adds the ``CREDIT`` registers at 0x1300 to 0x130F (Tile
-interface, section Credit status) and changes nothing at the pins. The
-outline, the pins and their order, the power grid and the bump and feed
-pattern, the constraints and the clock structure are those of release 1.1,
-and the LEF's pins equal release 1.1's. The control software may read the
-new registers, and reads and writes of 0x1310 to 0x13FF still answer
-``BAD_ADDRESS``.
+Release 2.0 holds 64 groups of spare cells for metal-only fixes, on a grid
+of about 26 x 18.5 um (8 columns by 8 rows over the core), so that every
+standard cell lies within 20 um of a group. Each group holds twelve LVT
+cells: two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an
+``OAI22x1``, an ``XOR2x1``, a ``BUFx4``, an ``SDFHx1`` scan flop and a
+``TIELOx1``. The instances are named ``spare_<column>_<row>_<kind>``
+(column 0 at the west edge, row 0 at the south edge; kinds ``inv0``,
+``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi22``, ``oai22``,
+``xor2``, ``buf``, ``flop`` and ``tielo``), and the tie-low output net is
+``spare_<column>_<row>_tie``.
 
-The change was made as a functional ECO on release 1.1's routed database.
-Release 1.1 holds no spare cells, so the ECO places new cells and changes the
-base layers, not only the metal: the chip must take release 1.2's GDS whole,
-not a metal-only patch. The start's cells keep their places, and only the
-new cells, the gates that they replace and the fillers beside them differ.
+Every gate input and the flop's D are on the group's tie-low, and every gate
+output is open. The flops are sinks of the clock tree and sit on the scan
+chains: 62 on ``core_clk`` and the core chains, and two on ``ring_clk`` and
+the ring chain, in groups 4_7 and 5_7 nearest the ring node. A fix that
+uses a spare gate moves its inputs from the tie net to the logic and
+connects its output, on metal alone. A fix that needs a register bit takes
+the flop of the nearest group of its clock domain and rewires only D and QN's
+functional load, so the flop stays clocked and scanned. The spares are held
+from resizing and removal in the flow (``dont_touch``) and are counted by
+kind and domain on every final layout (``make layout-check``).
 
-The timing views of release 1.2 show more input hold without the port
-drivers than release 1.1's: -8.1 ps at SS and -5.1 ps at FF at
-``u_egress.g_link[15].u_link.tx_data[23]`` from ``scan_in[9]``, the first
-flop of core chain 9, and +0.3 ps at TT. Release 1.1 had +0.3 ps at SS there.
-In release 1.2 the data from the pin arrives 5.9 ps earlier and the clock
-2.4 ps later at SS, and the cause has not been traced. Any driver's own delay covers
-these (the constraints' ``BUFx4`` adds 30 ps at SS and 13 ps at FF), and the
-sign-off, with that driver, meets hold at every corner (+3.7 ps at FF, at
-``rx_valid[10]``).
+Release history
+===============
 
-For test, each core chain holds four or five more flops (809 or 810 flops
-each, ring chain unchanged at 215), and the ATPG netlist is release 1.2's
-``mfe_tile.v``. ``make views`` on the ECO's folder (``make signoff`` runs it
-as ``make views LAYOUT_DIR=build/eco1/layout``, with its own view folder
-``build/eco1/views``) writes the same set of views as for release 1.1.
+Each release has the same outline, pins and pin order, power grid, bump
+and feed pattern, constraints and clock structure, and its LEF pins equal
+those of the release before it.
+
+* Release 1.1 changed the power grid and the placement of clock cells at the
+  macros' rail ends.
+* Release 1.2 added the ``CREDIT`` registers at 0x1300 to 0x130F (Tile
+  interface, section Credit status) as a functional ECO on release 1.1's
+  routed database. Release 1.1 had no spare cells, so that ECO changed base
+  layers, and the chip had to take release 1.2's GDS whole.
+* Release 2.0 is a new layout with the ``CREDIT`` registers in the RTL, the
+  spare groups above, and the scan chains ordered by clock leaf. It changes
+  nothing at the pins and nothing in the register map. For test, the chains
+  are longer by the spare flops and their order is new.
 
 Open items
 ==========

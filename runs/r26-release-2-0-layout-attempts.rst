@@ -147,7 +147,7 @@ repairs to 1.5 ps. The final layout's correlation is checked again by
 *Chain heads.* The timing views of attempt 6, written without port drivers,
 showed input hold of -12.3 ps at SS from a scan input into the first flop of
 its chain, ``u_egress.g_stream[14].u_stream.high_hold[12]``, which sits
-behind a stream's beat gate. Six of the 17 chains started behind a clock
+behind a stream's beat gate. Eleven of the 17 chains started behind a clock
 gate, 20 ps or more after the mean arrival from which the scan inputs'
 minimum delay counts, and hold repair, which sees the constraints' ``BUFx4``
 driver (13 ps at FF, 30 ps at SS), saw them as met. This is the cause of the
