@@ -630,8 +630,12 @@ report_corner_slack
 
 # a buffer at every port
 # Each switching port must meet a buffer before any logic, and the clock
-# ports already have the tree's. Ports under case analysis get one too.
+# ports already have the tree's. Ports under case analysis get one too. A
+# slew repair's buffer counts only beside the pin: one 93 um away left
+# release 1.2's scan_in[9] with a long unbuffered pin net, which the chip's
+# driver sees and the constraints' driver hides.
 set port_buffer BUFx4f_ASAP7_75t_L
+set port_buffer_reach [expr {round(5.0 * $dbu)}]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -641,7 +645,11 @@ foreach bterm [$block getBTerms] {
   set net [get_nets -of_objects [get_ports $name]]
   set pins [get_pins -of_objects $net]
   if {[llength $pins] == 1 && [string match BUF* [get_property [get_cells -of_objects $pins] ref_name]]} {
-    continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set cell_box [[$block findInst [get_full_name [get_cells -of_objects $pins]]] getBBox]
+    if {abs([$pin_box xCenter] - [$cell_box xCenter]) + abs([$pin_box yCenter] - [$cell_box yCenter]) < $port_buffer_reach} {
+      continue
+    }
   }
   insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
   incr port_buffers

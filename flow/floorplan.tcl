@@ -162,35 +162,14 @@ foreach inst [$block getInsts] {
 # rows around the macros
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# clock and reset within 10 um of the south-west corner
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$core_left + 1.0}] 0] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$core_left + 3.0}] 0] -force_to_die_boundary
-
-# links, one slice of the edge each, link 0 in the north
-set link_span [expr {$core_height / 16.0}]
-for {set link 0} {$link < 16} {incr link} {
-  set low [expr {$core_top - ($link + 1) * $link_span}]
-  set high [expr {$core_top - $link * $link_span}]
-  set inputs [list rx_valid\[$link\] rx_sop\[$link\] rx_credit\[$link\]]
-  set outputs [list tx_valid\[$link\] tx_sop\[$link\] tx_credit\[$link\]]
-  for {set bit [expr {32 * $link}]} {$bit < 32 * ($link + 1)} {incr bit} {
-    lappend inputs rx_data\[$bit\]
-    lappend outputs tx_data\[$bit\]
-  }
-  set_io_pin_constraint -region left:$low-$high -pin_names $inputs
-  set_io_pin_constraint -region right:$low-$high -pin_names $outputs
-}
-
-# ring over the table row
-set ring_ports [get_ports {ring_* tile_id*}]
-set_io_pin_constraint -region top:$table_x-[expr {$table_x + $table_row_width}] \
-  -pin_names [lmap port $ring_ports {get_full_name $port}]
-
-# test ports south, clear of the clock corner
-set test_ports [get_ports {scan_* test_mode}]
-set_io_pin_constraint -region bottom:[expr {$core_left + 20.0}]-[expr {$core_right - 20.0}] \
-  -pin_names [lmap port $test_ports {get_full_name $port}]
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# pins at their frozen places
+# The pins were placed once, for release 1.0, by region: clock and reset
+# within 10 um of the south-west corner, each link's bus on its sixteenth of
+# the west (inputs) or east (outputs) edge with link 0 in the north, the ring
+# over the table row in the north and the test ports in the south. The
+# placer orders pins within a region by the netlist, so a new netlist would
+# move them. From release 2.0 on, the pins come from a table of release
+# 1.2's.
+source [file join [file dirname [info script]] pins.tcl]
 
 save_stage 1_floorplan
