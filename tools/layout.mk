@@ -50,7 +50,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).hash
 	@cat $(LAYOUT_DIR)/$(1).time
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST)))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) flow/pins.tcl))
 $(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_taps,taps,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_scan,scan_swap,$(LAYOUT_DIR)/3_taps.odb))
