@@ -104,7 +104,6 @@ foreach {side_x side_y} {-1 -1 1 -1 -1 1 1 1} {
   }
   lappend taps [list [clock_buffer clock_h1_[llength $taps] $tree_buffer $x $y $net] $x $y]
 }
-set h_tree_net $net
 
 # each sink to its nearest tap
 proc nearest_tap {taps x y} {
@@ -147,7 +146,8 @@ set held_nets [concat [get_nets $trunk_nets] [list $core_clock_net]]
 set_dont_touch $held_nets
 set_dont_touch $held_cells
 set leaf_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $leaf_buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none
+clock_tree_synthesis -buf_list $leaf_buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none \
+  {*}[cts_skew_options $clock_max_skew]
 unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 foreach tap_net $tap_nets {
@@ -229,15 +229,17 @@ foreach tap_net $tap_nets {
 }
 puts "Ungated leaf nets: [llength $leaves]"
 
-# SRAM clock gates on the H-tree
+# SRAM clock gates on the H-tree taps
 # Each gate is placed beside its SRAM clock pin, just past the pin side's
 # keep-off, and sized up to drive the pin. The gates of each quadrant share
-# one buffer at their centre, fed from the H-tree net ahead of the quadrant
-# taps. The SRAMs are then clocked ahead of the registers that drive their
-# inputs, which need 50 ps of hold, while their inputs have setup to spare.
-# Fed from the taps, their arrival followed how the tree builder loaded and
-# routed each tap net, and one quadrant's SRAMs came 11 ps after the
-# registers' mean.
+# one buffer beside the quadrant's tap. The SRAMs are then clocked ahead of
+# the registers that drive their inputs, which need 50 ps of hold, while
+# their inputs have setup to spare. With the buffer at the gates' centre,
+# its input came up to 13 ps after the tap's output, as the tree builder
+# loaded and routed the tap net, and one quadrant's SRAMs came 11 ps after
+# the registers' mean. Fed from the H-tree ahead of the taps, they came up to
+# 75 ps before the latest register, beyond the 80 ps of skew with the tree's
+# own.
 set sram_groups {}
 dict for {gate entry} $sram_gates {
   lassign $entry clock_pin macro_inst macro_pin
@@ -253,9 +255,10 @@ dict for {gate entry} $sram_gates {
   dict lappend sram_groups [nearest_tap $taps $pin_x $pin_y] [list $clock_pin $gate_x $pin_y]
 }
 dict for {tap members} $sram_groups {
-  set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
-  set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
-  set net [clock_buffer clock_sram_[string map {_out {}} $tap] $sram_group_buffer $x $y $h_tree_net]
+  set tap_box [[$block findInst [string map {_out {}} $tap]] getBBox]
+  set x [expr {[$tap_box xMax] / double($dbu) + 1.0}]
+  set y [expr {[$tap_box yMin] / double($dbu)}]
+  set net [clock_buffer clock_sram_[string map {_out {}} $tap] $sram_group_buffer $x $y $tap]
   foreach member $members {
     connect_pin $net [lindex $member 0]
   }

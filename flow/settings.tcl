@@ -179,16 +179,27 @@ set high_drive_min 8
 set pin_side_stack_clearance 1.2
 
 # clock tree
+# The tree's own skew is held to half of the specification's 80 ps, which
+# counts the SRAM clock pins too.
+set clock_max_skew 40
 set sram_gate_master ICGx5_ASAP7_75t_L
 set early_clock_gates {*u_link_rx.u_input_gate.u_icg}
 set paired_clock_gates {u_read_gate.u_icg u_beat_gate.u_icg}
-set sram_group_buffer BUFx12f_ASAP7_75t_L
+set sram_group_buffer BUFx16f_ASAP7_75t_SL
 
 # ECO on the routed layout
 # Near the margin the flow's extracted hold at FF read at most 1.4 ps above
 # the sign-off's (make hold-correlation, release 2.0 attempt 1).
 set eco_setup_margin 5
 set eco_hold_margin 1.5
+
+# options of the router's own, from the make include's hook file
+proc cts_skew_options {skew} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
 
 # steps used by several stages
 proc scan_twin {master_name} {
