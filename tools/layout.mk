@@ -13,7 +13,8 @@ LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/9_repair.def
 # the target that makes the GDS of $(LAYOUT_DIR)
 LAYOUT_GDS ?= $(LAYOUT_DIR)/final.gds
 
-LAYOUT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_RESULTS=$(LAYOUT_DIR) \
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT_RESULTS=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	TECH_LEF=build/tech/tech7.lef TECH_RC=build/tech/rc7.tcl \
 	LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
@@ -33,9 +34,9 @@ layout-ci: $(LAYOUT_DIR)/8_dpl.odb layout-times
 
 # stage name, script, inputs beside the previous database
 define layout_stage
-$(LAYOUT_DIR)/$(1).hash: $(3) flow/settings.tcl flow/$(2).tcl $(LAYOUT_SDC) $(LAYOUT_TECH) FORCE
+$(LAYOUT_DIR)/$(1).hash: $(3) flow/settings.tcl flow/$(2).tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) $(LAYOUT_TECH) FORCE
 	@mkdir -p $(LAYOUT_DIR)/logs
-	@sha256sum $(3) flow/settings.tcl flow/$(2).tcl $(LAYOUT_SDC) $(LAYOUT_TECH) > $$@.new
+	@sha256sum $(3) flow/settings.tcl flow/$(2).tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) $(LAYOUT_TECH) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).hash
