@@ -44,12 +44,33 @@ proc net_pins {} {
   return $pins
 }
 
+# Max slew and capacitance of every pin at both corners against the limits
+# of the libraries; the stage fails on any violation.
+proc check_electrical_limits {} {
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts "Electrical limits: $slew slew and $cap capacitance violations"
+  if {$slew > 0 || $cap > 0} {
+    error "electrical limits violated: $slew slew, $cap capacitance"
+  }
+}
+
 # timing on the routed wires
 read_extracted $results/13_eco.spef
 report_corner_slack
 report_eco_slack before
 
 # repair at SS and FF
+# The port buffers are held: the hold repair at FF once made the buffer of
+# scan_in[2] a delay cell, which then drove its 104 um wire to the chain's
+# head at a slew of 328 ps at SS, over the 320 ps limit, and no slew repair
+# follows it. The repair adds its own buffer there instead.
+set port_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] port_buffer*]
+foreach name $port_buffers {
+  set_dont_touch [get_cells $name]
+}
+puts "ECO: [llength $port_buffers] port buffers held"
 set cells_before [cell_states]
 set pins_before [net_pins]
 global_route -start_incremental
@@ -142,5 +163,13 @@ if {[dict size $changed_cells] == 0 && [dict size $touched_nets] == 0} {
   report_corner_slack
 }
 report_eco_slack after
+foreach name $port_buffers {
+  unset_dont_touch [get_cells $name]
+}
+
+# slew and load limits at both corners on the extracted wires
+# Hold repair works at FF and does not see the slew that a change gives at
+# SS, and nothing repairs slew after this stage.
+check_electrical_limits
 
 save_stage 13_eco
