@@ -32,12 +32,12 @@ formal_fail = cd formal && timeout $(FORMAL_TIME) sby -f -d ../$(FORMAL_DIR)/$(1
 		|| ! grep -Eq 'failed assertion $(3) ' ../$(FORMAL_DIR)/$(1)_$(2).log; then \
 		echo "$(1) $(2): no counterexample to $(3)"; exit 1; fi
 
-.PHONY: formal-mutants formal-mutant-12 formal-mutant-15 formal-mutant-102 formal-egress-contracts \
-	formal-mutants-fails formal-mutant-12-fails formal-mutant-15-fails formal-egress-contracts-fails
+.PHONY: formal-mutants formal-mutant-12 formal-mutant-15 formal-mutant-31 formal-mutant-102 formal-egress-contracts \
+	formal-mutants-fails formal-mutant-12-fails formal-mutant-15-fails formal-mutant-31-fails formal-egress-contracts-fails
 
-formal-mutants: formal-mutant-12 formal-egress-contracts formal-mutant-15 formal-mutant-102
+formal-mutants: formal-mutant-12 formal-egress-contracts formal-mutant-15 formal-mutant-31 formal-mutant-102
 
-formal-mutants-fails: formal-mutant-12-fails formal-egress-contracts-fails formal-mutant-15-fails
+formal-mutants-fails: formal-mutant-12-fails formal-egress-contracts-fails formal-mutant-15-fails formal-mutant-31-fails
 
 # Mutant 12: the pending-header FIFO of a link is never pushed when full
 formal-mutant-12:
@@ -53,6 +53,23 @@ formal-mutant-12-fails:
 		formal/link_rx_pending.sv $(FORMAL_LINK_RX) $(FORMAL_DIR)/fifo_depth7/mfe_link_rx.sv \
 		> $(FORMAL_DIR)/link_rx_depth7.prepare.log 2>&1 || { tail -20 $(FORMAL_DIR)/link_rx_depth7.prepare.log; exit 1; }
 	$(call formal_fail,link_rx_pending,too_small,link_rx_pending\.full_push)
+
+# Mutant 31: the pending-header FIFO keeps its headers in order against a
+# reference queue, which the mutant breaks. Unlike 12, 15 and 102 this
+# mutant can show at the tile's pins: the bench never fills a link's FIFO
+# to seven headers with a push and a pop in one cycle.
+formal-mutant-31:
+	mkdir -p $(FORMAL_DIR)
+	$(FORMAL_PREPARE) --top header_fifo_order --out $(FORMAL_DIR)/header_fifo.il \
+		formal/header_fifo_order.sv rtl/mfe_header_fifo.sv > $(FORMAL_DIR)/header_fifo.prepare.log 2>&1 || { tail -20 $(FORMAL_DIR)/header_fifo.prepare.log; exit 1; }
+	$(call formal_pass,header_fifo_order,proof)
+
+formal-mutant-31-fails:
+	mkdir -p $(FORMAL_DIR)
+	python3 formal/make_mutant.py m31 $(FORMAL_DIR)/m31
+	$(FORMAL_PREPARE) --top header_fifo_order --out $(FORMAL_DIR)/header_fifo_m31.il \
+		formal/header_fifo_order.sv $(FORMAL_DIR)/m31/mfe_header_fifo.sv > $(FORMAL_DIR)/header_fifo_m31.prepare.log 2>&1 || { tail -20 $(FORMAL_DIR)/header_fifo_m31.prepare.log; exit 1; }
+	$(call formal_fail,header_fifo_order,m31,header_fifo_order\..*(entry_equal|head_equal))
 
 # The egress around a read stream: grant spacing and the crossbar's view
 # of the beat register, which the stream miters take as given

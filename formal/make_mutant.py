@@ -51,6 +51,16 @@ MUTANTS = {
              "output_start[o] <= (output_count[o] == 4'd14);"),
         ],
     },
+    # sign-off mutant 31: the push of a pop-and-push at seven entries written
+    # to entry 7 in place of entry 6 (bit 0 of that write's address inverted)
+    "m31": {
+        "rtl/mfe_header_fifo.sv": [
+            ("        if (push && count == COUNT_WIDTH'(entry + 1)) begin\n"
+             "          entries[entry] <= push_data;\n",
+             "        if (push && count == COUNT_WIDTH'(entry + 1)) begin\n"
+             "          entries[entry == 6 ? 7 : entry] <= push_data;\n"),
+        ],
+    },
     # bad input: a pending-header FIFO one entry short
     "fifo_depth7": {
         "rtl/mfe_link_rx.sv": [
