@@ -378,9 +378,9 @@ hold-classes-fails: $(LAYOUT_DIR)/final.v
 	else cat $(HOLD_CLASSES_DIR)/bad/parse.log; echo "hold_classes failed for the wrong reason"; exit 1; fi
 
 # The own checks after the sign-off, each group failing alone
-.PHONY: signoff-own own-layout own-fails own-views own-ir own-hold
+.PHONY: signoff-own own-layout own-fails own-views own-ir own-hold-classes own-hold
 
-signoff-own: own-layout own-fails own-views own-ir own-hold
+signoff-own: own-layout own-fails own-views own-ir own-hold-classes own-hold
 
 own-layout:
 	$(MAKE) --no-print-directory own-checks
@@ -392,8 +392,9 @@ own-views:
 own-ir:
 	$(MAKE) --no-print-directory ir-check
 	$(MAKE) --no-print-directory ir-correlate ir-correlate-fails
-own-hold:
+own-hold-classes:
 	$(MAKE) --no-print-directory hold-classes
+own-hold:
 	$(MAKE) --no-print-directory hold-correlation
 	$(MAKE) --no-print-directory hold-correlation-fails
 
