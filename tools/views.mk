@@ -58,7 +58,8 @@ views-check:
 
 # Each check must reject its bad input from tests/cases for the fault put in
 # it: the LEF a short outline, a flipped pin and a missing VDD strap, the SS
-# model a setup table 20 ps too small, the netlist one gate of the wrong kind.
+# model a setup table 20 ps too small, the netlist one gate of the wrong kind
+# (the XOR2 nearest an output port, so that its change shows at the pins).
 VIEW_BAD_DIR := build/selftest/views
 
 views-check-fails:
@@ -81,7 +82,7 @@ views-check-fails:
 		&& [ $$(grep -c '^FAIL' $(VIEW_BAD_DIR)/lib.log) -eq 1 ]; then \
 		echo "check_view_lib rejected the broken model for its fault, as it must"; \
 	else echo "check_view_lib rejected the broken model, but not for its fault"; cat $(VIEW_BAD_DIR)/lib.log; exit 1; fi
-	python3 tests/cases/view_netlist_bad.py $(VIEW_DIR)/mfe_tile.v $(VIEW_BAD_DIR)/mfe_tile.v
+	python3 tests/cases/view_netlist_bad.py --nearest-output $(VIEW_DIR)/mfe_tile.v $(VIEW_BAD_DIR)/mfe_tile.v
 	@if $(MAKE) --no-print-directory equiv NETLIST=$(VIEW_BAD_DIR)/mfe_tile.v EQUIV_DIR=$(VIEW_BAD_DIR)/equiv \
 		> $(VIEW_BAD_DIR)/equiv.log 2>&1; then \
 		echo "equivalence passed a broken netlist"; exit 1; \
