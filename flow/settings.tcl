@@ -188,10 +188,12 @@ set paired_clock_gates {u_read_gate.u_icg u_beat_gate.u_icg}
 set sram_group_buffer BUFx16f_ASAP7_75t_SL
 
 # ECO on the routed layout
-# Near the margin the flow's extracted hold at FF read at most 1.4 ps above
-# the sign-off's (make hold-correlation, release 2.0 attempt 1).
+# Near the margin the flow's extracted hold at FF read at most 1.36 ps above
+# the sign-off's on release 2.0's attempt 1 and 1.74 ps on its clean build of
+# commit ed349a2 (make hold-correlation, record r27), so the margin leaves
+# 0.76 ps above the larger.
 set eco_setup_margin 5
-set eco_hold_margin 1.5
+set eco_hold_margin 2.5
 
 # options of the router's own, from the make include's hook file
 proc cts_skew_options {skew} {
