@@ -48,7 +48,10 @@ south  M5     38     ``core_clk`` at x = 3.18 um and ``core_rst_n`` at
 
 No pin is on M6 or M7. The power straps on those layers run to the die edge
 and would shut pins in, and the chip connects to them as described below. The
-pin positions are those of the routed layouts of runs r14 and r19, which are the same. ``tile_id`` is a static
+pin positions are those of the routed layouts of runs r14 and r19, which are the same, and
+release 2.0 places every signal pin from a table of release 1.2's routed DEF
+(``flow/pins.tcl``), so its LEF pins equal release 1.2's shape by shape
+(``make lef-pins``, record r27). ``tile_id`` is a static
 strap that the chip ties to the tile's number on the ring.
 
 Power grid
@@ -94,7 +97,7 @@ run the full height of the die. Over each macro the M6 straps lie on its M4
 supply pins of the same net and reach them through the M5 straps and via
 arrays at 78 nm cut pitch; the macro grids reach over the halo in x and
 stop half a row short of it in y. The straps take 29.9% of the M6 tracks
-and 29.9% of the M7 tracks over the whole die (run r19), against the
+and 29.9% of the M7 tracks over the whole die (runs r19 and r27), against the
 specification's ceiling of 30%.
 
 Feed points
@@ -132,16 +135,16 @@ it, and the chip's budget must leave the tile its 3%.
 
 The sign-off counts each buffer macro's Liberty power at the workload,
 about 5.3 mW, where the specification assumes 2.0 mW, and it can only add to
-that figure. On the routed layout of run r19 it gives 5.41% (37.9 mV) on
-VDD and 4.53% (31.7 mV) on VSS, both at buffer macros. With every macro at
-the specification's power (2.0 mW for each 128x64, 1.5 mW for each 256x64)
-and the rest at the workload's power, our own check (``make ir-check``)
-gives 2.84% (19.9 mV) on VDD, at buffer macro 1's terminal, and 2.50%
-(17.5 mV) on VSS, at a pin-side rail end of buffer column 0. The same
-analysis at the sign-off's power reads at most 0.013 mV less than the
-sign-off at any node above 14 mV (``make ir-correlate``, records r17 and
-r19). So the tile meets its share at the
-specification's power, and the chip should plan for about 5.5% inside the
+that figure. On the routed layout of release 2.0 (run r27) it gives 5.27%
+(36.9 mV) on VDD and 4.37% (30.6 mV) on VSS, both at buffer macros. With
+every macro at the specification's power (2.0 mW for each 128x64, 1.5 mW
+for each 256x64) and the rest at the workload's power, our own check
+(``make ir-check``) gives 2.82% (19.7 mV) on VDD, at buffer macro 1's
+terminal, and 2.53% (17.7 mV) on VSS, at a cell at (48.5, 113.9) um. The
+same analysis at the sign-off's power reads at most 0.013 mV less than the
+sign-off at any node above 14 mV (``make ir-correlate``, records r17, r19
+and r27). So the tile meets its share at the specification's power, and
+the chip should plan for about 5.5% inside the
 tile if the macros draw their Liberty power.
 
 Clocks
@@ -152,17 +155,18 @@ chip's spine. Inside the tile an entry buffer drives a trunk on M6 and M7, at
 double width and spacing, to a buffer at the core centre, and one H-tree
 level of SLVT buffers feeds four quadrant taps. The leaf clusters hang under
 the taps. Each SRAM clock pin has a clock gate of its own, enabled by its
-port's enable, and the gates near each tap share one buffer fed straight
-from the tap, so the SRAMs are clocked somewhat ahead of the registers that
-drive their inputs. ``ring_clk`` (10 ns, 100 MHz, asynchronous to
+port's enable, and the gates of each quadrant share one SLVT buffer that
+stands beside the quadrant's tap and is fed from it, so the SRAMs are
+clocked somewhat ahead of the registers that drive their inputs (at SS the
+earliest SRAM pin at 249.0 ps, the latest register at 316.0 ps). ``ring_clk`` (10 ns, 100 MHz, asynchronous to
 ``core_clk``) enters on the north edge and has a small tree of its own.
 
 ==============================  =============================  ==================
-Budget                          Limit                          Routed (run r19)
+Budget                          Limit                          Routed (run r27)
 ==============================  =============================  ==================
-``core_clk`` insertion delay    at most 350 ps, pin to         304.6 ps at SS
+``core_clk`` insertion delay    at most 350 ps, pin to         316.0 ps at SS
                                 register and SRAM clock pins
-``core_clk`` skew               at most 80 ps                  42.2 ps at SS
+``core_clk`` skew               at most 80 ps                  67.1 ps at SS
 setup uncertainty               3% of each period (27.3 ps
                                 core, 300 ps ring and shift)
 hold uncertainty                8 ps
@@ -312,7 +316,7 @@ technology LEF, its pins are matched to the netlist's ports by name,
 direction, edge and layer, its size is the frozen outline, and every bump of
 the pattern above lands on a supply pin of its net. Each Liberty model is
 placed in a wrapper and compared port by port with flat routed timing at the
-same corner. Every arc lies within 3 ps (run r19: the worst other arc is 0.5 ps off), except hold on
+same corner. Every arc lies within 3 ps (runs r19 and r27), except hold on
 ``tile_id``, where the model is up to 9.9 ps stricter than flat timing because
 the router's timer takes a faster arc through one cell whose two inputs
 share that net. ``tile_id`` is a static strap, and the stricter figure is
@@ -321,21 +325,44 @@ safe. The netlist is proved equal to the RTL in functional mode.
 Hold at the input ports
 -----------------------
 
-An earlier SS view showed -15 ps of hold at two ports once the port drivers
-were left out: ``scan_in[9]`` (-15.5 ps) and ``scan_in[8]`` (-11.8 ps). Both
-end on the scan input of the first flop of a chain on a late, clock-gated
-branch, 43 ps after the mean clock arrival, behind only one or two buffers.
-Our constraints model each input with a ``BUFx4`` driver, which adds 30 ps at
-SS and 13 ps at FF, so hold repair saw them as met. The ECO stage now repairs
-hold on extracted wires, and on the views of run r19 the worst input hold
-without drivers is +0.3 ps at SS, -4.9 ps at TT and -0.3 ps at FF
-(``scan_in[9]``, into the first flop of core chain 9, and ``rx_sop[11]``
-at FF), before any driver delay. The constraints' ``BUFx4`` driver adds
-13 ps at FF and 30 ps at SS, and with it the sign-off meets hold at every
-corner (worst +2.0 ps at FF, at ``rx_valid[10]``). The chip must time its
-own drivers into the pins against a minimum input delay of 0 from the
-tile's mean clock arrival; any driver's own delay covers the 4.9 ps at TT.
-In release 1.0 the same figures were +4.0, -0.4 and +0.5 ps.
+Every input has a minimum delay of 0, counted from the early clock arrival
+of the register nearest the tile's mean arrival. Hold repair and the
+sign-off time each input through the constraints' ``BUFx4`` driver, which
+adds about 11.5 ps at FF and 24 ps at SS to a port whose buffer sits at the
+pin. The views leave the driver out, and without it the release 2.0 views
+(record r27) show one input below zero hold at SS, ``scan_in[3]`` at
+-0.9 ps into the head of core chain 3, one at TT (-0.1 ps,
+``ring_in_data[57]``) and 27 at FF, worst -2.7 ps at ``rx_valid[5]`` and
+``ring_in_data[57]``. The 27 at FF are 10 ``ring_in_data`` bits, the
+removal checks of ``ring_rst_n`` at both stages of the ring's reset
+synchronizer (-0.4 ps), and link inputs of links 0 to 6 (13 ``rx_data``
+bits, ``rx_valid[5]`` and ``rx_sop[5]``). The chip's driver and wire into
+each pin must therefore add at least 2.7 ps at FF, 0.9 ps at SS and 0.1 ps
+at TT beyond a minimum external delay of 0. Any driving cell does, and the
+sign-off meets hold at every corner with the ``BUFx4`` driver.
+
+The head of chain 3 lies 140 um from the ``scan_in`` pins, and its pin net
+is buffered at the pin. On the build before the last (record r27, commit
+ed349a2) the same path had +0.7 ps at SS. The data path is the same cells
+with the same delays; the port budgets count from the register nearest the
+mean clock arrival, and the timing ECO's wider hold margin moved that
+choice from ``u_egress.u_allocator.g_output[0].u_arbiter.priority_mask[7]``
+(215.1 ps) to ``u_egress.u_allocator.request_slot[12][0]`` (213.4 ps). It was not
+repaired further.
+
+``scan_in[9]``, which release 1.2's views showed at -8.1 ps (SS) and
+-5.1 ps (FF), now has +39.7 ps at SS, +30.7 ps at TT and +20.9 ps at FF
+into the head of core chain 9, ``u_egress.g_link[15].u_link.tx_sop``, on an
+ungated leaf (timed on the release 2.0 views' parasitics and constraints,
+one corner a session).
+
+The views list every input below zero in their logs. Release 1.2's views
+read the constraints before the parasitics, so their port budgets counted
+from a register 4 to 9 ps off the routed mean, and its figures (-8.1 ps at
+SS on ``scan_in[9]``) were that error and a pin net that ran 93 um to its
+first buffer. Timed from the routed mean, release 1.2 had 144 inputs below
+zero at FF without drivers, worst -7.1 ps, and -4.9 ps at SS. Release 2.0
+keeps each port buffer within 5 um of its pin.
 
 Spare cells
 ===========
@@ -383,10 +410,10 @@ those of the release before it.
 Open items
 ==========
 
-* The sign-off's static IR drop is 5.41% and 4.53% at the Liberty power of
+* The sign-off's static IR drop is 5.27% and 4.37% at the Liberty power of
   the buffer macros, which it cannot replace with the specification's
-  2.0 mW; at the specification's power the tile meets its 3% share (2.84%
-  and 2.50%, as given under Power grid). The sign-off leaves ``ir`` open,
+  2.0 mW; at the specification's power the tile meets its 3% share (2.82%
+  and 2.53%, as given under Power grid). The sign-off leaves ``ir`` open,
   so the tile is not signed off.
 * The release verdicts and every open item of the tile are listed in the
   README, section Releases and Open.

@@ -871,10 +871,17 @@ The chains are stitched by location after placement and stitched again by
 clock leaf once the tree is built. Consecutive flops of a chain then share a
 leaf buffer wherever they can, and the chain moves from leaf to leaf along a
 short walk. Each chain keeps its strip and its direction (north along the
-strip's west half and south along its east half), so it still starts and ends
-near its pins, and a leaf is split only where a strip ends. A shift hop
-inside a leaf sees only that leaf's own skew, so it needs little or no hold
-repair.
+strip's west half and south along its east half), so a core chain starts
+and ends towards the south end of its strip (the ring chain stays in the
+ring node by the north edge), and a leaf is split only where a strip ends. The
+scan pins do not follow the strips: the outline and pins are frozen, and all
+17 ``scan_in`` pins sit between x = 22.2 and 23.7 um and all ``scan_out``
+pins between 150.5 and 152.7 um on the south edge. Each pin net is buffered
+beside its pin, and in release 2.0 a head lies 14 to 243 um of Manhattan
+distance from its ``scan_in`` pin and a tail 21 to 169 um from its
+``scan_out`` pin (record r27), timed in mode ``shift`` against the 4.0 ns
+port budget. A shift hop inside a leaf sees only that leaf's own skew, so
+it needs little or no hold repair.
 
 The hold buffers are counted by class on the routed netlist (``make
 hold-classes``), each buffer once, by its first load, so that the classes add

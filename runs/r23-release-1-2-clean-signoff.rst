@@ -162,3 +162,14 @@ README). CI (``.ci/run``) ran from a clean clone of commit 737f527 with an
 empty HOME and passed 14 of 14 steps in 988 s, the new step with the ECO
 configuration's lock, design and bench (113 s) among them.
 
+
+.. image:: r23-release-1-2-layout.png
+   :width: 640
+   :alt: release 1.2: release 1.1's layout with the 766 cells that the ECO added in black
+
+Release 1.2 drawn from its routed layout without signal wiring, with the
+766 cells that its ECO added in black. Most stand between the register
+block and the allocator's credit counters, and a column of them fills the
+channel between the two middle table macros. The picture was made by the
+``eco-picture`` target of commit 75f001b's Makefile (``scripts/layout_picture.py
+--added-since``), which left the main line with the ECO level in release 2.0.
