@@ -60,13 +60,13 @@ Power grid
 The grid is built by the project's power grid stage and has one supply pair,
 VDD and VSS, at 0.63 V at the SS corner and 0.7 V at TT.
 
-=====  ========  =========================================  ==================
-Layer  Width     Pitch                                      Direction
-=====  ========  =========================================  ==================
-M1     0.018 um  every row (0.27 um), on the cell rails     horizontal
-M6     0.288 um  3.78 um per net (VDD and VSS 1.89 um       horizontal
+=====  ========  ===========================================  ==================
+Layer  Width     Pitch                                        Direction
+=====  ========  ===========================================  ==================
+M1     0.018 um  every row (0.27 um), on the cell rails       horizontal
+M6     0.288 um  3.78 um per net (VDD and VSS 1.89 um         horizontal
                  apart), centred on rails of its own net
-M7     0.544 um  4.32 um per net from the core's west edge  vertical
+M7     0.544 um  4.32 um per net from the core's west edge    vertical
                  to 4 um past the last buffer macro column,
                  11.52 um per net from x = 170 to 184 um,
                  5.76 um per net elsewhere, the nets
@@ -75,14 +75,14 @@ M7     0.544 um  4.32 um per net from the core's west edge  vertical
                  quarter and three quarters of its width,
                  and over columns 1 and 2 three pairs
                  evenly spaced instead
-M7     0.16 um   a VSS and a VDD strap 0.30 and 0.75 um     vertical
+M7     0.16 um   a VSS and a VDD strap 0.30 and 0.75 um       vertical
                  outside each macro's back halo and inside
                  the core's west and east edges
-M6     0.16 um   over every other M4 supply pin of a macro  horizontal
+M6     0.16 um   over every other M4 supply pin of a macro    horizontal
                  (1.536 um per net), macros only
-M5     0.12 um   1.045 um per net, macros only, tying the   vertical
+M5     0.12 um   1.045 um per net, macros only, tying the     vertical
                  M4 pins to the M6 straps
-=====  ========  =========================================  ==================
+=====  ========  ===========================================  ==================
 
 The rails are tied to M7 by via stacks wherever an M7 strap of their net
 crosses them, and each M6 strap joins M7 where it crosses a strap of its own

@@ -2,8 +2,9 @@ Runs
 ====
 
 The RTL was frozen at commit ca21059 (run r07) and changed twice after, at
-commit 7153414 (run r09) and commit 7a86761 (run r13). Release 1.2 changes it
-by the patch in ``eco/`` (runs r21 to r24), applied to a copy. Each row is one run of the flow, at SS with the specification's uncertainty and
+commit 7153414 (run r09) and commit 7a86761 (run r13). Release 1.2 changed it
+by a patch applied to a copy (runs r21 to r24), and release 2.0 folds that
+patch into ``rtl/`` (runs r26 to r28). Each row is one run of the flow, at SS with the specification's uncertainty and
 5% derates unless the stage says otherwise. Slack is in ps and area is the
 standard-cell area from the stage's own report. A record of each run that
 decided something is beside this file. ``signoff.csv`` is generated: the
@@ -313,3 +314,43 @@ holds later runs within 2% of it.
      - 0 beyond stock classes (sign-off)
      - 766 cells added, 25 removed (51.2%)
      - r24
+   * - r25
+     - credit status patch
+     - hold buffer classes of the routed netlists of releases 1.1 and 1.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,441 and 4,558 hold buffers classed
+     - r25
+   * - r26
+     - credit status in the RTL
+     - twelve attempts of release 2.0 to GDS (attempt 11 shown)
+     - +66.1 (flow)
+     - 0
+     - +6.5 at FF (flow)
+     - 0
+     - 0 (router)
+     - 15,567 (51%), 1,168 hold buffers
+     - r26
+   * - r27
+     - credit status in the RTL
+     - clean checkout to GDS and views, whole sign-off with ``--record`` (build 3 of three)
+     - +77.6 (sign-off)
+     - 0
+     - +7.5 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 15,577 (51%), 1,287 hold buffers
+     - r27
+   * - r28
+     - credit status in the RTL
+     - release sign-off of release 2.0 on the r27 layout
+     - +77.6 (sign-off)
+     - 0
+     - +7.5 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 15,577 (51%)
+     - r28
