@@ -255,3 +255,8 @@ of the inputs still below zero are in the integration notes, section Hold at
 the input ports. Heads of the chains lie 14 to 243 um and tails 21 to 169 um
 from their pins, because the 17 ``scan_in`` pins sit between x = 22.2 and
 23.7 um and the ``scan_out`` pins between 150.5 and 152.7 um.
+
+CI (``.ci/run``, which calls ``make ci``) ran from a clean clone of commit
+d9e165c with an empty HOME and passed 13 of 13 steps in 581 s, the proof of
+mutant 31 among ``formal-mutants`` (59 s with the others) and its bad input
+among ``formal-mutants-fails``. Later commits change records only.
