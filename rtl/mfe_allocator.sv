@@ -2,9 +2,10 @@
 // Requests are registered a cycle ahead from availability predicted for the grant
 // cycle. In the grant cycle each output grants one input, masked by exact
 // availability (output free, credit above zero, input stream idle), and the grant,
-// credit decrement and availability flags close in that one cycle. An output out of
-// credits is reserved for one input whose oldest descriptor needs it, and then
-// grants only that input, so a returned credit cannot go to an idle bystander.
+// credit decrement and availability flags close in that one cycle. Grants keep to
+// a common cell-time frame, so that inputs and outputs free up together at full
+// load. An output out of credits is reserved for one input whose oldest descriptor
+// needs it, and then grants only that input.
 module mfe_allocator #(
   parameter int DESC_DEPTH = 4
 ) (
@@ -50,12 +51,18 @@ module mfe_allocator #(
   logic [15:0] select [16];
   logic [15:0] reserve_valid;
   logic [15:0] reserve_input [16];
+  logic [15:0] output_settled;
+  logic [15:0] output_fresh;
+  logic [15:0] output_settled_predicted;
+  logic [15:0] output_fresh_predicted;
 
   // state by input
   logic [3:0]  input_count [16];
   logic [15:0] input_idle;
   logic [15:0] input_idle_predicted;
   logic [15:0] pass_used;
+  logic [15:0] input_settled;
+  logic [15:0] input_fresh;
   logic [15:0] request_outputs [16];
   logic [2:0]  request_slot [16];
   logic [2:0]  request_entry [16];
@@ -64,6 +71,20 @@ module mfe_allocator #(
   logic [2:0]  grant_entry [16];
   logic [15:0] grant_passing;
   logic [15:0] head_needs [16];
+  logic [2:0]  service [16];
+  logic [1:0]  head_wait [16];
+  logic [6:0]  weight [16];
+  logic [15:0] candidate_outputs [16];
+  logic [15:0] behind_other [16];
+  logic [6:0]  output_weight [16];
+
+  // cell-time frame
+  logic [3:0]  frame;
+  logic        boundary;
+  logic        boundary_predicted;
+  logic        anchored;
+  logic [4:0]  settling;
+  logic        tile_quiet;
 
   // grant cycle
   logic [15:0] arbiter_request [16];
@@ -88,10 +109,35 @@ module mfe_allocator #(
     logic [2:0]  next_entry;
     logic        next_passing;
     logic [15:0] credit_view;
+    logic [15:0] free_view;
+    logic [15:0] holder;
+    logic        settled_predicted;
 
     // an output reserved for another input counts as out of credits
     for (genvar o = 0; o < 16; o++) begin : g_view
       assign credit_view[o] = output_credit[o] & (!reserve_valid[o] | reserve_input[o][i]);
+    end
+
+    // Outputs that the frame lets this input take in the grant cycle. An output
+    // that ends a cell is offered to every input, so that an input waiting for
+    // it can outrank a pair that would keep it; the grant still needs an input
+    // that ends a cell too.
+    for (genvar o = 0; o < 16; o++) begin : g_holder
+      assign holder[o] = reserve_valid[o] & reserve_input[o][i];
+    end
+
+    assign settled_predicted = boundary ? input_idle[i] : input_settled[i];
+
+    assign free_view = output_free_predicted
+                       & ({16{boundary_predicted}} | holder
+                          | (output_settled_predicted & {16{settled_predicted}})
+                          | output_fresh_predicted);
+
+    assign candidate_outputs[i] = next_outputs;
+
+    // an output that a lower-count input also asks for is left to it
+    for (genvar o = 0; o < 16; o++) begin : g_yield
+      assign behind_other[i][o] = |(output_weight[o] & ~weight[i]);
     end
 
     mfe_request_select #(
@@ -100,7 +146,7 @@ module mfe_allocator #(
       .entry_valid     (entry_valid[ENTRIES*i +: ENTRIES]),
       .entry_slot      (entry_slot[3*ENTRIES*i +: 3*ENTRIES]),
       .entry_residual  (entry_residual[16*ENTRIES*i +: 16*ENTRIES]),
-      .output_free     (output_free_predicted),
+      .output_free     (free_view),
       .output_credit   (credit_view),
       .input_idle      (input_idle_predicted[i]),
       .pass_used       (pass_used[i]),
@@ -114,7 +160,7 @@ module mfe_allocator #(
       if (!reset_n) begin
         request_outputs[i] <= '0;
       end else begin
-        request_outputs[i] <= next_outputs;
+        request_outputs[i] <= next_outputs & ~behind_other[i];
       end
     end
 
@@ -125,17 +171,71 @@ module mfe_allocator #(
     end
   end
 
+  // Frame. Off the boundary an output and an input may only start a cell
+  // together when both have been free since the last boundary, or when both
+  // have just ended a cell. Anything else waits for the boundary, so a pair
+  // that came out of step falls back into the frame within one cell time. A
+  // reserved output takes its holder at once, to keep the reservation's bound.
+  assign tile_quiet = (&output_free) & (&input_idle);
+  assign boundary_predicted = (frame == 4'd15);
+
+  for (genvar o = 0; o < 16; o++) begin : g_frame_view
+    assign output_settled_predicted[o] = boundary ? output_free[o] : output_settled[o];
+    assign output_fresh_predicted[o] = (output_count[o] == 4'd1);
+  end
+
+  // For two cell times after a quiet spell, or until a grant falls on a
+  // boundary, each grant moves the boundary to 16 cycles after it, so that a
+  // burst of first cells lines up behind its last. The limit keeps a steady
+  // trickle of grants from holding the boundary off for good.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame <= '0;
+      boundary <= 1'b1;
+      anchored <= 1'b0;
+      settling <= '0;
+    end else if (tile_quiet & !(|grant_any)) begin
+      frame <= '0;
+      boundary <= 1'b1;
+      anchored <= 1'b0;
+      settling <= '0;
+    end else if (!anchored) begin
+      settling <= settling + 5'd1;
+      anchored <= (boundary & !tile_quiet & (|grant_any)) | (settling == 5'd31);
+      if (|grant_any) begin
+        frame <= 4'd1;
+        boundary <= 1'b0;
+      end else begin
+        frame <= frame + 4'd1;
+        boundary <= (frame == 4'd15);
+      end
+    end else begin
+      frame <= frame + 4'd1;
+      boundary <= (frame == 4'd15);
+    end
+  end
+
   // output arbiters
   for (genvar o = 0; o < 16; o++) begin : g_output
     logic enable;
+    logic enable_any;
+    logic enable_settled;
+    logic enable_fresh;
 
-    assign enable = output_free[o] & output_credit[o];
+    assign enable_any = output_free[o] & output_credit[o];
+    assign enable = enable_any & boundary;
+    assign enable_settled = output_settled[o] & output_credit[o];
+    assign enable_fresh = output_fresh[o] & output_credit[o];
 
     for (genvar i = 0; i < 16; i++) begin : g_request
       logic allowed;
+      logic in_frame;
 
       assign allowed = !reserve_valid[o] | reserve_input[o][i];
-      assign arbiter_request[o][i] = request_outputs[i][o] & input_idle[i] & enable & allowed;
+      assign in_frame = (enable & input_idle[i]) | (enable_settled & input_settled[i])
+                        | (enable_fresh & input_fresh[i]);
+      assign arbiter_request[o][i] = request_outputs[i][o] & allowed
+                                     & (in_frame | (reserve_valid[o] & input_idle[i] & enable_any));
     end
 
     mfe_round_robin #(
@@ -164,6 +264,8 @@ module mfe_allocator #(
         output_count[o] <= '0;
         output_free[o] <= 1'b1;
         output_free_predicted[o] <= 1'b1;
+        output_settled[o] <= 1'b1;
+        output_fresh[o] <= 1'b0;
         credit[o] <= OUT_CREDITS;
         output_credit[o] <= 1'b1;
         output_grant[o] <= 1'b0;
@@ -177,6 +279,8 @@ module mfe_allocator #(
         end
         output_free[o] <= !grant_any[o] & (output_count[o] <= 4'd1);
         output_free_predicted[o] <= !grant_any[o] & (output_count[o] <= 4'd2);
+        output_settled[o] <= (boundary ? output_free[o] : output_settled[o]) & !grant_any[o];
+        output_fresh[o] <= !grant_any[o] & (output_count[o] == 4'd1);
 
         // a grant and a returned credit in one cycle cancel
         credit[o] <= credit[o] - {3'd0, grant_any[o]} + {3'd0, credit_return[o]};
@@ -224,6 +328,62 @@ module mfe_allocator #(
   // oldest descriptor's outputs
   for (genvar i = 0; i < 16; i++) begin : g_head
     assign head_needs[i] = entry_residual[16*ENTRIES*i +: 16] & {16{entry_valid[ENTRIES*i]}};
+  end
+
+  // Service priority. Each input counts the cells it has started since the
+  // tile was last quiet (0 to 7), and whenever every input has started one,
+  // all counts drop by one. Of the inputs that request one output, those with
+  // the lowest count keep their request, so that an input that fell a cell
+  // behind the others at full load catches up.
+  logic [15:0] served_some;
+  logic        all_served;
+
+  for (genvar i = 0; i < 16; i++) begin : g_served
+    assign served_some[i] = (service[i] != 3'd0);
+  end
+
+  assign all_served = &served_some;
+
+  for (genvar i = 0; i < 16; i++) begin : g_weight
+    logic lower;
+
+    assign lower = all_served & (service[i] != 3'd0);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        service[i] <= '0;
+      end else if (tile_quiet & !(|grant_any)) begin
+        service[i] <= '0;
+      end else begin
+        service[i] <= service[i] + {2'b0, input_granted[i] && service[i] != 3'd7} - {2'b0, lower};
+      end
+    end
+
+    // A head that has waited through two boundaries, and an input whose
+    // pass-over flag is set, rank first whatever the count, so that the count
+    // cannot starve a cell.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        head_wait[i] <= '0;
+      end else if (!entry_valid[ENTRIES*i] || (input_grant[i] && grant_entry[i] == '0)) begin
+        head_wait[i] <= '0;
+      end else if (boundary && head_wait[i] != 2'd2) begin
+        head_wait[i] <= head_wait[i] + 2'd1;
+      end
+    end
+
+    for (genvar level = 0; level < 7; level++) begin : g_level
+      assign weight[i][level] = (service[i] <= 3'(6 - level)) | (head_wait[i] == 2'd2) | pass_used[i];
+    end
+  end
+
+  for (genvar o = 0; o < 16; o++) begin : g_output_weight
+    always_comb begin
+      output_weight[o] = '0;
+      for (int i = 0; i < 16; i++) begin
+        output_weight[o] = output_weight[o] | (weight[i] & {7{candidate_outputs[i][o]}});
+      end
+    end
   end
 
   // Credit reservation. It is set only while the output has no credit, and the
@@ -276,6 +436,8 @@ module mfe_allocator #(
         input_count[i] <= '0;
         input_idle[i] <= 1'b1;
         input_idle_predicted[i] <= 1'b1;
+        input_settled[i] <= 1'b1;
+        input_fresh[i] <= 1'b0;
         input_grant[i] <= 1'b0;
         pass_used[i] <= 1'b0;
       end else begin
@@ -286,6 +448,8 @@ module mfe_allocator #(
         end
         input_idle[i] <= !input_granted[i] & (input_count[i] <= 4'd1);
         input_idle_predicted[i] <= !input_granted[i] & (input_count[i] <= 4'd2);
+        input_settled[i] <= (boundary ? input_idle[i] : input_settled[i]) & !input_granted[i];
+        input_fresh[i] <= !input_granted[i] & (input_count[i] == 4'd1);
         input_grant[i] <= input_granted[i];
 
         // head granted: passing allowed again

@@ -30,7 +30,8 @@ module mfe_link_tx (
   end
 
   // The data register also loads the cycle after a cell, when the crossbar
-  // select is clear, so the pins return to zero between cells.
+  // select is clear, so the pins return to zero between cells. In reset it
+  // loads zero, because the select clears at the same edge.
   mfe_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (out_valid | tx_valid | !reset_n),
@@ -39,7 +40,7 @@ module mfe_link_tx (
   );
 
   always_ff @(posedge data_clk) begin
-    tx_data <= out_data;
+    tx_data <= out_data & {32{reset_n}};
   end
 
 endmodule
