@@ -60,16 +60,13 @@ module mfe_allocator #(
   logic [3:0]  input_count [16];
   logic [15:0] input_idle;
   logic [15:0] input_idle_predicted;
-  logic [15:0] pass_used;
   logic [15:0] input_settled;
   logic [15:0] input_fresh;
   logic [15:0] request_outputs [16];
   logic [2:0]  request_slot [16];
   logic [2:0]  request_entry [16];
-  logic [15:0] request_passing;
   logic [2:0]  grant_slot [16];
   logic [2:0]  grant_entry [16];
-  logic [15:0] grant_passing;
   logic [15:0] head_needs [16];
   logic [2:0]  service [16];
   logic [1:0]  head_wait [16];
@@ -107,7 +104,6 @@ module mfe_allocator #(
     logic [15:0] next_outputs;
     logic [2:0]  next_slot;
     logic [2:0]  next_entry;
-    logic        next_passing;
     logic [15:0] credit_view;
     logic [15:0] free_view;
     logic [15:0] holder;
@@ -149,11 +145,9 @@ module mfe_allocator #(
       .output_free     (free_view),
       .output_credit   (credit_view),
       .input_idle      (input_idle_predicted[i]),
-      .pass_used       (pass_used[i]),
       .request_outputs (next_outputs),
       .request_slot    (next_slot),
-      .request_entry   (next_entry),
-      .request_passing (next_passing)
+      .request_entry   (next_entry)
     );
 
     always_ff @(posedge clk) begin
@@ -167,7 +161,6 @@ module mfe_allocator #(
     always_ff @(posedge clk) begin
       request_slot[i] <= next_slot;
       request_entry[i] <= next_entry;
-      request_passing[i] <= next_passing;
     end
   end
 
@@ -359,9 +352,8 @@ module mfe_allocator #(
       end
     end
 
-    // A head that has waited through two boundaries, and an input whose
-    // pass-over flag is set, rank first whatever the count, so that the count
-    // cannot starve a cell.
+    // A head that has waited through two boundaries ranks first whatever the
+    // count, so that the count cannot starve a cell.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         head_wait[i] <= '0;
@@ -373,7 +365,7 @@ module mfe_allocator #(
     end
 
     for (genvar level = 0; level < 7; level++) begin : g_level
-      assign weight[i][level] = (service[i] <= 3'(6 - level)) | (head_wait[i] == 2'd2) | pass_used[i];
+      assign weight[i][level] = (service[i] <= 3'(6 - level)) | (head_wait[i] == 2'd2);
     end
   end
 
@@ -429,7 +421,7 @@ module mfe_allocator #(
     end
   end
 
-  // input stream state and pass-over flag
+  // input stream state
   for (genvar i = 0; i < 16; i++) begin : g_input_state
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -439,7 +431,6 @@ module mfe_allocator #(
         input_settled[i] <= 1'b1;
         input_fresh[i] <= 1'b0;
         input_grant[i] <= 1'b0;
-        pass_used[i] <= 1'b0;
       end else begin
         if (input_granted[i]) begin
           input_count[i] <= CELL_LAST;
@@ -451,22 +442,12 @@ module mfe_allocator #(
         input_settled[i] <= (boundary ? input_idle[i] : input_settled[i]) & !input_granted[i];
         input_fresh[i] <= !input_granted[i] & (input_count[i] == 4'd1);
         input_grant[i] <= input_granted[i];
-
-        // head granted: passing allowed again
-        if (input_grant[i]) begin
-          if (grant_entry[i] == '0) begin
-            pass_used[i] <= 1'b0;
-          end else if (grant_passing[i]) begin
-            pass_used[i] <= 1'b1;
-          end
-        end
       end
     end
 
     always_ff @(posedge clk) begin
       grant_slot[i] <= request_slot[i];
       grant_entry[i] <= request_entry[i];
-      grant_passing[i] <= request_passing[i];
     end
 
     assign input_grant_slot[3*i +: 3] = grant_slot[i];

@@ -1,8 +1,8 @@
 // Input side of the allocator for one input link: picks the descriptor to request.
 // Entries 0 to DESC_DEPTH-1 are the queue in arrival order and entry DESC_DEPTH is
 // the descriptor written this cycle, always the youngest. The oldest descriptor with
-// an available output wins, so a younger one is only picked when no older one has
-// any of its outputs available, and cells to one output keep their order.
+// an available output wins, and a younger one is only picked while the oldest waits
+// on outputs that all lack credits, so cells to one output keep their order.
 module mfe_request_select #(
   parameter int DESC_DEPTH = 4
 ) (
@@ -12,11 +12,9 @@ module mfe_request_select #(
   input  logic [15:0]                  output_free,
   input  logic [15:0]                  output_credit,
   input  logic                         input_idle,
-  input  logic                         pass_used,
   output logic [15:0]                  request_outputs,
   output logic [2:0]                   request_slot,
-  output logic [2:0]                   request_entry,
-  output logic                         request_passing
+  output logic [2:0]                   request_entry
 );
 
   localparam int ENTRIES = DESC_DEPTH + 1;
@@ -36,10 +34,10 @@ module mfe_request_select #(
     assign hit[k] = |candidate[k];
   end
 
-  // Pass-over rule. A head whose outputs lack credits may be passed without limit.
-  // A head that waits only for busy outputs is passed once, then the input waits.
+  // Pass-over rule. A head whose outputs all lack credits may be passed without
+  // limit, and one that still needs an output with a credit is never passed.
   assign head_busy = entry_valid[0] & !hit[0] & (|(entry_residual[15:0] & output_credit));
-  assign eligible = {hit[ENTRIES-1:1] & {(ENTRIES-1){!(head_busy & pass_used)}}, hit[0]};
+  assign eligible = {hit[ENTRIES-1:1] & {(ENTRIES-1){!head_busy}}, hit[0]};
 
   // oldest eligible descriptor
   always_comb begin
@@ -83,7 +81,5 @@ module mfe_request_select #(
     end
     request_outputs = request_outputs & {16{input_idle}};
   end
-
-  assign request_passing = head_busy & !pick[0];
 
 endmodule
