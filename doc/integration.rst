@@ -40,10 +40,10 @@ west   M4     560    ``rx_valid``, ``rx_sop``, ``rx_data``, ``rx_credit``
 east   M4     560    ``tx_valid``, ``tx_sop``, ``tx_data``, ``tx_credit``
 north  M5     135    ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
                      ``ring_out_data``, ``tile_id``, ``ring_clk``,
-                     ``ring_rst_n``, between x = 124.9 and 139.2 um
+                     ``ring_rst_n``, between x = 74.2 and 135.8 um
 south  M5     38     ``core_clk`` at x = 3.18 um and ``core_rst_n`` at
                      x = 5.15 um, then ``scan_en``, ``test_mode``,
-                     ``scan_in``, ``scan_out`` between x = 22.2 and 152.6 um
+                     ``scan_in``, ``scan_out`` between x = 22.2 and 152.7 um
 =====  =====  =====  =========================================================
 
 No pin is on M6 or M7. The power straps on those layers run to the die edge

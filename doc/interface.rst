@@ -9,7 +9,8 @@ ports on the south edge. The link ports are timed by ``core_clk`` (1.1 GHz) and
 the ring ports by ``ring_clk`` (100 MHz, asynchronous to ``core_clk``). Both
 resets are active low and asserted asynchronously, and both clocks must run
 while their resets are asserted. The parameter ``DESC_DEPTH`` (3 unless set, 3
-to 8 allowed) changes no port behaviour described here.
+to 8 allowed) changes no port behaviour described here, except how many cells
+of an input can wait on outputs without credit (section Output links).
 
 Ports
 =====
@@ -30,7 +31,8 @@ Name                Dir  Width  Clock   Description
 ``rx_credit``       out  16     core    one credit back to the sender for each cycle
                                         it is high
 ``tx_valid``        out  16     core    a beat is on the output link
-``tx_sop``          out  16     core    the beat is beat 0 of a cell
+``tx_sop``          out  16     core    the beat is beat 0 of a cell, low while
+                                        ``tx_valid`` is low
 ``tx_data``         out  512    core    beat data, 32 bits per link, zero while
                                         ``tx_valid`` is low
 ``tx_credit``       in   16     core    one credit back from the egress device for
@@ -102,6 +104,10 @@ returns a credit within about 120 cycles after the cell's beat 0. It restores
 order across links from the sequence field, and it must reject a cell that
 fails its payload check.
 
+An input's cells for other outputs pass those for an output without credit
+while fewer than ``DESC_DEPTH`` of its cells wait on outputs without credit;
+after that they wait for a credit.
+
 Cells from one input to one output leave in the order in which they arrived.
 Cells from different inputs, and the copies of one cell on different outputs,
 are in no defined order. The latency from ``rx_`` pins to ``tx_`` pins is
@@ -135,7 +141,8 @@ Bits     Field     Meaning
 47:32    address   register address, copied into the response
 31:16    mask      write mask of a write request, 0 in responses
 15:0     data      write data in a write request, read data in a read
-                   response, 0 in a write response
+                   response, 0 in a write response and in any response
+                   whose status is not ``OK``
 =======  ========  =====================================================
 
 A response carries one of these status codes.
@@ -225,7 +232,9 @@ to 16. Any write clears a counter, whatever its mask and data. A write and
 events of that counter in one cycle leave the counter holding that cycle's
 events. A cell whose
 destinations are all unreachable counts in both ``ERR_UNREACHABLE`` and
-``ERR_EMPTY``, and a cell that fails the header check is not checked further.
+``ERR_EMPTY``, and a cell that fails the header check is not checked further,
+except that a cut always counts in ``ERR_FRAMING``, so a cut cell with a
+faulty header counts in both.
 
 Credit status
 -------------
@@ -363,19 +372,21 @@ request taken at the fourth rising ``ring_clk`` edge after ``core_rst_n`` rises,
 or later, is executed. In the edges between, either may happen. For example,
 a request taken at the first ring edge after the rise is executed when the pin
 rose early enough in that ring cycle for the core to have left reset, about
-four core cycles, before the edge. A request that
-was already raised to the core when the reset came is executed once the reset
-ends and answered once. It may be executed twice if the reset came after it was
+four core cycles, before the edge. A request taken at the last rising
+``ring_clk`` edge before ``core_rst_n`` falls, or earlier, is raised to the
+core and executed once the reset ends, and answered once. One taken at the
+first to third edge after the fall is answered ``CORE_RESET`` or executed
+after the reset. It may be executed twice if the reset came after it was
 executed, which is harmless because all requests are idempotent.
 
 Ring reset
 ----------
 
 From the third rising ``ring_clk`` edge after ``ring_rst_n`` falls,
-``ring_out_valid`` is low. Frames on the ring during the reset are lost, and
-the ring controller is reset with the ring. The node still runs at the first
-two edges after the pin falls, so a response or a passed frame can leave
-there. A request still pending at the third edge is dropped without a
+``ring_out_valid`` is low, and the ring controller is reset with the ring. A
+frame taken at the first rising edge after ``ring_rst_n`` falls, or earlier,
+is forwarded, and a response can still leave at the first two edges. Frames
+taken from the second edge on are lost until the node takes frames again. A request still pending at the third edge is dropped without a
 response. The core finishes a request that it has already seen and
 returns to idle. If it had not finished when the request fell, it raises no
 ``core_ack`` for it, and if it had already raised ``core_ack``, it lowers it.
@@ -428,8 +439,8 @@ resource, or says that their order is free.
 |                                | evens this out. Beat 0 leaves five cycles      |
 |                                | after each grant.                              |
 +--------------------------------+------------------------------------------------+
-| several inputs requesting one  | One is granted, round-robin. The order between |
-| output in one cycle            | inputs is free.                                |
+| several inputs requesting one  | One is granted. The order between inputs is    |
+| output in one cycle            | free.                                          |
 +--------------------------------+------------------------------------------------+
 | two destinations of one cell   | One copy on that link.                         |
 | choosing one output link       |                                                |
@@ -444,6 +455,7 @@ resource, or says that their order is free.
 |                                | after ``C`` leaves in the mark.                |
 +--------------------------------+------------------------------------------------+
 | a ``REACH`` write and link     | Descriptors formed in the cycle of the write   |
+|                                | (the cycle after ``C``)                        |
 | choice reading the map         | and in the next cycle use the old row. From    |
 |                                | the second cycle after the write the new row   |
 |                                | decides which destinations are reachable and   |

@@ -127,7 +127,8 @@ link choice             1      16 x 16 reachability map in flops, and for each
 descriptor queue        16     ``DESC_DEPTH`` entries of {slot, residual output
                                bitmap} in arrival order
 allocator               1      one request per input, round-robin grant per
-                               output, output credit counters and their marks
+                               output in a cell-time frame, output credit
+                               counters and their marks
 read stream             16     reads a granted cell once, a word every other
                                cycle, and sends each beat to all granted outputs
 crossbar                1      16 x 16, 32 bits, each output holding one stream
@@ -181,7 +182,8 @@ Edge  Register or macro                      Work in the cycle before the edge
                                              links through link choice
 5     request register                       input side of the allocator:
                                              predicted availability, oldest
-                                             eligible descriptor, request vector
+                                             eligible descriptor, request
+                                             vector, service-count filter
 6     grant register, credit counters        output round-robin with exact
                                              availability, credit decrement
 7     buffer macro samples the read address  read address select
@@ -226,16 +228,64 @@ them all. Granted outputs leave the residual bitmap. A descriptor leaves its
 queue when its bitmap is empty, and its slot is freed when the last stream has
 read word 7.
 
+Grants keep to a common frame of one cell time. A 4-bit count in the allocator
+marks every sixteenth cycle as a boundary. At a boundary any free output can
+grant any idle input. Between boundaries an output and an input can only
+start a cell together in two cases:
+
+* both have been free since the last boundary, so a cell that meets no
+  contention leaves at once and the latency stays at 11 cycles
+* both ended a cell in the cycle before, so a pair that runs back to back
+  keeps its own step
+
+Any other pair waits for the next boundary, and a reserved output (below)
+grants its holder whatever the frame. While the tile is quiet (every output
+free and every stream idle) each cycle is a boundary. For two cell times
+after a quiet spell, or until a grant falls on a boundary, each grant moves
+the next boundary to 16 cycles after it, so that the first cells of a burst,
+which arrive over up to two cell times, line up behind the last of them.
+
+The frame is what keeps full rate. Each input and each output is busy for
+exactly 16 cycles after a grant, so it keeps the phase (cycle mod 16) of its
+last grant. An output is only served back to back when the input that needs
+it next frees up in the same cycle, and under uniform unicast every input
+visits every output, so that holds only when all inputs and outputs share one
+phase. Without a frame the phases drift and never merge, and the tile can
+settle well below full rate. With it, an input or output that is out of step
+waits for the boundary once, at most 15 cycles, and is then in step. At full
+load every grant falls on a boundary, and inputs that collide on an output
+pass each other within a few cell times.
+
+Inputs can also fall out of step by a whole cell. Under random permutation
+lists (every output wanted once per cell time) an input that is one cell
+ahead of the others collides in every cell time. Each input therefore counts
+the cells it has started since the tile was last quiet (0 to 7), and whenever
+every input has started one, all counts drop by one. In the request stage,
+where several inputs ask for one output, only those with the lowest count
+keep that request, so an input that is ahead gives way and falls back into
+step. An input whose oldest descriptor has waited through two boundaries
+ranks with the lowest count, so the count cannot starve a cell. For the same reason an output that ends a cell is offered to
+every input in the request stage, and a waiting input with a lower count then
+holds back a pair that would otherwise keep the output. The grant between
+boundaries still needs an input that ends a cell too. Round-robin decides
+among the inputs that keep their request.
+
 An input may pass over its oldest descriptor without limit while none of the
 outputs that the descriptor still needs has a credit, so a stalled destination
-does not block the others. When those outputs are only busy, the input may
-pass over the oldest descriptor once. Each input keeps a pass-over flag for
-this. The flag is set when a request that passed over a head waiting only on
-busy outputs is granted, and it is cleared when the head itself is granted.
-While it is set, the input requests only for its head. A head that waits on
-some outputs without credits and on others that are busy counts as busy.
-Without this rule the last copy of a multicast cell can lose to the phase of
-other inputs' grants for ever.
+does not block the others. This holds while the input has a free descriptor
+entry. When all ``DESC_DEPTH`` entries wait on outputs without credit, the
+link's later cells wait in their slots until one of those outputs gets a
+credit back. While some output that the oldest descriptor needs has a credit,
+the input requests only for that descriptor, also when the output is busy or
+held back by the frame. An output reserved for another input counts as
+without credit, as the reservation paragraph below says. An input that waits
+on its head meets the head's output at the next boundary at the latest. It
+gets the output there unless another input with a lower count, or one whose
+head has waited longer, asks for it too, and a head that has waited through
+two boundaries ranks first, so every cell is served. Passing over a head whose
+outputs are only busy would let an input that lost a collision at a boundary
+start a younger cell off the frame on an output that nobody took, and inputs
+would then not settle on distinct outputs after a disturbance.
 
 The unlimited pass-over has a hazard of its own. While the oldest descriptor's
 output has no credit, its input keeps starting younger cells, so its stream is
@@ -374,11 +424,11 @@ macros' pin edge and the address travels in the next cycle. Its slack is
 checked on the table address pins after placement.
 
 After routing, a repair stage fixes setup and then hold at SS and FF on
-extracted wires, with a hold margin of 2 ps. We compared the flow's hold at FF
-with the sign-off's endpoint by endpoint on release 1.1 (``make
-hold-correlation``), and the 102 endpoints under 10 ps in the flow read at
-most 1.46 ps lower in the sign-off. A larger margin only pads endpoints that
-already meet hold.
+extracted wires, with a hold margin of 2.5 ps. ``make hold-correlation``
+compares the flow's hold at FF with the sign-off's endpoint by endpoint on
+each build and fails where the sign-off reads lower by more than the margin.
+One build of release 2.0 read up to 1.74 ps lower (record r27), so the margin
+is 2.5 ps. A larger margin only pads endpoints that already meet hold.
 
 Cells and area
 --------------
@@ -455,20 +505,19 @@ Descriptor depth
 ----------------
 
 At full rate the lookup is busy in each cycle (16 links, one header each 16
-cycles), so the round-robin makes a header wait at most 15 cycles. In the
-workload run (section Verification) the outputs are served back to back only
-when all inputs are granted in one common phase of the 16-cycle cell time, so
-each cell waits up to 15 cycles for that phase after its descriptor is
-written. A descriptor then lives for about 17 cycles at most, and two entries
-cover a cell waiting for its phase while the next header is reserved. The
-third entry lets an input pass over a cell whose outputs are busy and still
-take the next arrival, which is what the pass-over rule needs. Above eight
-nothing is gained, since a link cannot hold more than eight cells.
+cycles), so the round-robin makes a header wait at most 15 cycles. Every
+grant then falls on a frame boundary (section Allocator, credits and
+ordering), so each cell waits up to 15 cycles for the boundary after its
+descriptor is written, and a cell that loses a collision there waits one cell
+time more. Two entries cover a cell waiting for its boundary while the next
+header is reserved, and the third covers a cell that lost a collision, so
+that its input still takes the next arrival. Above eight nothing is gained,
+since a link cannot hold more than eight cells.
 
 We build ``DESC_DEPTH`` 3. It is the legal depth whose cell count at the
 first synthesis (57,072) comes nearest the planned 50,000, where depth 4 gave
-59,781 and depth 8 gave 67,957. The argument above shows that three entries
-keep full rate.
+59,781 and depth 8 gave 67,957. The full-rate runs of the testbench (section
+Verification) pass at depths 3, 4, 7 and 8.
 
 Drops and errors
 ================
@@ -496,7 +545,8 @@ Drops and errors
 +------------------------------------+---------------------+----------------------------------+
 
 The checks are made in the order of the table, and a cell that fails one is
-not checked further. A cell that loses all its destinations as unreachable is
+not checked further, except that a cut always counts in ``ERR_FRAMING``, so a
+cut cell with a faulty header counts in both. A cell that loses all its destinations as unreachable is
 counted in both ``ERR_UNREACHABLE`` and ``ERR_EMPTY``. A dropped cell gets no
 descriptor, but its words are still written into its slot, which is harmless
 because no stream reads them. A beat with ``rx_valid`` high outside a cell, and
@@ -510,7 +560,8 @@ for a cut at beat 1 or 2 (the first missing beat). A cut at beat 3 is seen at
 edge 4, together with the descriptor, so the cell is sent with a valid-word
 count of 1 (word 0, beats 0 and 1), and its other seven words go out as zero.
 Under load a lookup can come later than the cut, and the cell is then dropped
-whatever the beat. A cell cut after its descriptor is written is still sent
+whatever the beat. A cell whose cut is seen before its descriptor is written
+counts in neither ``ERR_UNREACHABLE`` nor ``ERR_EMPTY``. A cell cut after its descriptor is written is still sent
 in full length. Its stream sends a zero word for each word index at or
 above the slot's valid-word count, so the egress device's payload check rejects
 it. The count restarts at zero when a slot is given to a new cell, so a stream
@@ -645,8 +696,8 @@ are LVT, and SLVT is allowed on the trunk and tap buffers.
 
 The insertion delay must stay within 350 ps and the skew within 80 ps. The
 plan aimed at 320 ps after clock tree synthesis. Our own script measures both
-at SS on the routed layout: 304.6 ps of insertion and 42.2 ps of skew, SRAM
-clock pins included (record r19; 301.5 and 36.6 ps in release 1.0). The input and output registers are kept
+at SS on the routed layout, SRAM clock pins included, and the README's
+targets table gives the figures of the current release. The input and output registers are kept
 close to their mean arrival because the port budgets count from it.
 ``ring_clk`` has a small tree of its own in the north.
 
@@ -799,9 +850,9 @@ hundredths of a millivolt.
 Three attempts worked the drop down for release 1.0 (records r10 to r14),
 from 10.6% and 8.8% to 5.95% and 5.44% at the sign-off's power and 3.02% and
 3.18% at the specification's. Four more for release 1.1 (record r18) tied
-the rail ends and gave the middle buffer columns more supply. The final
-figures are in record r19: 2.84% on VDD and 2.50% on VSS at the
-specification's power (5.41% and 4.53% at the sign-off's).
+the rail ends and gave the middle buffer columns more supply. The grid has
+not changed since, and the README's targets table gives the drop of the
+current release at both powers.
 
 Spare cells
 -----------
@@ -1024,7 +1075,9 @@ The link credit and ordering rules are model-checked in Murphi before the
 allocator's RTL is written. One model covers the messages (cells, credits,
 slots, and the ring handshake with each reset alone). The other follows the
 allocator pipeline cycle by cycle, with its pending headers, pass-over rule,
-credit reservation and credit counters, at two inputs, two outputs and a queue of two. Both run by
+credit reservation and credit counters, at two inputs, two outputs and a queue of two.
+It holds the plan's pass-over rule and not the cell-time frame, as its README
+says. Both run by
 ``make model``, outside CI.
 
 Each figure in this document names the run that made it. The runs and their
