@@ -233,14 +233,18 @@ marks every sixteenth cycle as a boundary. At a boundary any free output can
 grant any idle input. Between boundaries an output and an input can only
 start a cell together in two cases:
 
-* both have been free since the last boundary, so a cell that meets no
+* no descriptor of another input needs the output, so a cell that meets no
   contention leaves at once and the latency stays at 11 cycles
-* both ended a cell in the cycle before, so a pair that runs back to back
-  keeps its own step
+* each of the two has either been free since the last boundary or ended a
+  cell in the cycle before, so a pair runs back to back in its own step, an
+  input runs on to an idle output, and an output runs on to an input that
+  was waiting for it
 
-Any other pair waits for the next boundary, and a reserved output (below)
-grants its holder whatever the frame. While the tile is quiet (every output
-free and every stream idle) each cycle is a boundary. For two cell times
+Any other pair waits for the next boundary. In practice that is an input or
+output that ended a cell between boundaries, was not taken up at once, and
+meets contention. A reserved output (below) grants its holder whatever the
+frame. While the tile is quiet (every output free and every stream idle)
+each cycle is a boundary. For two cell times
 after a quiet spell, or until a grant falls on a boundary, each grant moves
 the next boundary to 16 cycles after it, so that the first cells of a burst,
 which arrive over up to two cell times, line up behind the last of them.
@@ -266,8 +270,7 @@ keep that request, so an input that is ahead gives way and falls back into
 step. An input whose oldest descriptor has waited through two boundaries
 ranks with the lowest count, so the count cannot starve a cell. For the same reason an output that ends a cell is offered to
 every input in the request stage, and a waiting input with a lower count then
-holds back a pair that would otherwise keep the output. The grant between
-boundaries still needs an input that ends a cell too. Round-robin decides
+holds back a pair that would otherwise keep the output. Round-robin decides
 among the inputs that keep their request.
 
 An input may pass over its oldest descriptor without limit while none of the

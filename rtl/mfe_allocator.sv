@@ -68,6 +68,9 @@ module mfe_allocator #(
   logic [2:0]  grant_slot [16];
   logic [2:0]  grant_entry [16];
   logic [15:0] head_needs [16];
+  logic [15:0] input_needs [16];
+  logic [15:0] output_shared;
+  logic [15:0] output_alone;
   logic [2:0]  service [16];
   logic [1:0]  head_wait [16];
   logic [6:0]  weight [16];
@@ -116,8 +119,7 @@ module mfe_allocator #(
 
     // Outputs that the frame lets this input take in the grant cycle. An output
     // that ends a cell is offered to every input, so that an input waiting for
-    // it can outrank a pair that would keep it; the grant still needs an input
-    // that ends a cell too.
+    // it can outrank a pair that would keep it.
     for (genvar o = 0; o < 16; o++) begin : g_holder
       assign holder[o] = reserve_valid[o] & reserve_input[o][i];
     end
@@ -126,8 +128,8 @@ module mfe_allocator #(
 
     assign free_view = output_free_predicted
                        & ({16{boundary_predicted}} | holder
-                          | (output_settled_predicted & {16{settled_predicted}})
-                          | output_fresh_predicted);
+                          | (output_settled_predicted & {16{settled_predicted | (input_count[i] == 4'd1)}})
+                          | output_fresh_predicted | ~output_shared);
 
     assign candidate_outputs[i] = next_outputs;
 
@@ -165,10 +167,11 @@ module mfe_allocator #(
   end
 
   // Frame. Off the boundary an output and an input may only start a cell
-  // together when both have been free since the last boundary, or when both
-  // have just ended a cell. Anything else waits for the boundary, so a pair
-  // that came out of step falls back into the frame within one cell time. A
-  // reserved output takes its holder at once, to keep the reservation's bound.
+  // together when no other input needs the output, or when each of them has
+  // been free since the last boundary or has just ended a cell. Anything else
+  // waits for the boundary, so a pair that came out of step falls back into
+  // the frame within one cell time. A reserved output takes its holder at
+  // once, to keep the reservation's bound.
   assign tile_quiet = (&output_free) & (&input_idle);
   assign boundary_predicted = (frame == 4'd15);
 
@@ -225,10 +228,10 @@ module mfe_allocator #(
       logic in_frame;
 
       assign allowed = !reserve_valid[o] | reserve_input[o][i];
-      assign in_frame = (enable & input_idle[i]) | (enable_settled & input_settled[i])
-                        | (enable_fresh & input_fresh[i]);
+      assign in_frame = (enable & input_idle[i])
+                        | ((enable_settled | enable_fresh) & (input_settled[i] | input_fresh[i]));
       assign arbiter_request[o][i] = request_outputs[i][o] & allowed
-                                     & (in_frame | (reserve_valid[o] & input_idle[i] & enable_any));
+                                     & (in_frame | ((reserve_valid[o] | output_alone[o]) & input_idle[i] & enable_any));
     end
 
     mfe_round_robin #(
@@ -321,6 +324,44 @@ module mfe_allocator #(
   // oldest descriptor's outputs
   for (genvar i = 0; i < 16; i++) begin : g_head
     assign head_needs[i] = entry_residual[16*ENTRIES*i +: 16] & {16{entry_valid[ENTRIES*i]}};
+  end
+
+  // Outputs that descriptors of two or more inputs need. An output that at
+  // most one input needs meets no contention, so that input may take it off
+  // the boundary and keeps its latency.
+  for (genvar i = 0; i < 16; i++) begin : g_needs
+    always_comb begin
+      input_needs[i] = '0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        input_needs[i] = input_needs[i]
+                         | (entry_residual[16*ENTRIES*i + 16*k +: 16] & {16{entry_valid[ENTRIES*i + k]}});
+      end
+    end
+  end
+
+  // pairwise tree of (needed, needed twice)
+  always_comb begin
+    logic [15:0] needed [16];
+    logic [15:0] twice [16];
+    for (int i = 0; i < 16; i++) begin
+      needed[i] = input_needs[i];
+      twice[i] = '0;
+    end
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        twice[i] = twice[2*i] | twice[2*i+1] | (needed[2*i] & needed[2*i+1]);
+        needed[i] = needed[2*i] | needed[2*i+1];
+      end
+    end
+    output_shared = twice[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      output_alone <= '0;
+    end else begin
+      output_alone <= ~output_shared;
+    end
   end
 
   // Service priority. Each input counts the cells it has started since the
