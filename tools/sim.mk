@@ -3,7 +3,13 @@
 TB_BUILD ?= build/tb
 TB_TOP := mfe_tile_tb
 TB_PERIOD_NS ?= 0.909
-TB_RUNS ?= workload latency back_to_back multicast ring resets errors
+TB_RUNS ?= workload latency back_to_back multicast ring resets errors credit \
+           full_rate full_rate_random table_updates
+
+# Full-rate runs too long for the sign-off bench: the given start phases to
+# 100,000 cycles, 64 random start vectors and 64 permutation lists, and 12
+# rounds of forced table updates
+TB_LONG_RUNS ?= full_rate_long full_rate_random_long table_updates_long
 
 # Elaboration order: wrappers, units, top; then kit models and the bench
 TB_RTL ?= rtl/mfe_sync.sv rtl/mfe_reset_sync.sv rtl/mfe_clock_gate.sv \
@@ -23,7 +29,7 @@ TB_TAG := $(if $(TB_DESC_DEPTH),depth$(TB_DESC_DEPTH),default)
 TB_VERILATOR_DIR := $(TB_BUILD)/verilator_$(TB_TAG)
 TB_POPPY_DIR := $(TB_BUILD)/poppy_$(TB_TAG)
 
-.PHONY: bench bench-depths sim
+.PHONY: bench bench-depths bench-full-rate sim
 
 $(TB_VERILATOR_DIR)/V$(TB_TOP): $(TB_ALL)
 	mkdir -p $(TB_VERILATOR_DIR)
@@ -80,5 +86,15 @@ bench-depths:
 	  echo "DESC_DEPTH $$depth"; \
 	  $(MAKE) --no-print-directory -f tools/sim.mk bench TB_BUILD=$(TB_BUILD) \
 	    TB_DESC_DEPTH=$$depth || failed=1; \
+	done; \
+	exit $$failed
+
+# The long full-rate runs at the same four depths
+bench-full-rate:
+	@failed=0; \
+	for depth in 3 4 7 8; do \
+	  echo "DESC_DEPTH $$depth"; \
+	  $(MAKE) --no-print-directory -f tools/sim.mk bench TB_BUILD=$(TB_BUILD) \
+	    TB_DESC_DEPTH=$$depth TB_RUNS="$(TB_LONG_RUNS)" || failed=1; \
 	done; \
 	exit $$failed
