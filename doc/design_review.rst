@@ -491,3 +491,97 @@ response cones rather than adding the cones that release 1.2's ECO copied.
        flops in functional mode.
      - The sign-off's ``power`` on the release 2.0 layout against release
        1.2's 85.9 mW, record r27.
+
+Release 2.1
+===========
+
+Release 2.1 mends two defects of release 2.0's RTL and is laid out anew.
+Full-rate unicast could settle below full rate for good from some start
+phases (T1), and ``tx_data`` carried a beat at the edge at which a core reset
+drops ``tx_valid`` (T2). The mend of T1 changes the allocator, so one
+reviewer who had no part in it read the first form of the cell-time frame
+(specification and RTL) and ran cases through the tile's testbench. F1 to F6
+come from that reading. The allocator as released has the fixes given below,
+and F6 is answered by reviewing text and RTL of one commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - T1
+     - high
+     - The rotating unicast workload with start phases k = 4, 13, 0, 13, 1,
+       13, 10, 1, 13, 2, 5, 10, 1, 14, 5, 11 took 279 to 311 of 375 cells per
+       input from 3,000 to 9,000 cycles and 249 to 251 from 15,000 on. Each
+       input and output keeps the phase of its own last grant, and nothing
+       brings the phases together. Random permutation lists and forced table
+       updates under full-rate multicast locked the same way.
+     - Grants keep to a cell-time frame, inputs that fall a cell behind
+       catch up by a service count, and an input no longer passes over a
+       head whose outputs are only busy (specification, section Allocator,
+       credits and ordering).
+     - ``full_rate``, ``full_rate_random`` and ``table_updates`` in the
+       bench, their long forms by ``make -f tools/sim.mk bench-full-rate`` at
+       ``DESC_DEPTH`` 3, 4, 7 and 8, record r29.
+   * - T2
+     - medium
+     - A core reset in the middle of a cell: at the third edge after the
+       fall ``tx_valid`` is low, but ``tx_data`` holds the beat for one
+       cycle, because the data register's gate opens in reset while the
+       crossbar select clears at the same edge.
+     - The data register loads zero in reset.
+     - ``+test=resets`` checks ``tx_data`` and ``tx_sop`` in every cycle
+       with ``tx_valid`` low, the reset edge included.
+   * - F1
+     - high
+     - An input running back to back on an output off the boundary kept it
+       from a waiting input for 931 cycles, since the waiting input had only
+       been free since the boundary.
+     - The service count (a waiting input with a lower count holds the pair
+       back), and an output that ends a cell may run on to an input that has
+       been waiting since the boundary.
+     - The reviewer's case replayed: the two inputs alternate on the output.
+       ``+test=back_to_back`` round-robin fairness.
+   * - F2
+     - high
+     - A stream of one input to free outputs on a busy tile took 26 cycles a
+       cell for good, and a cell that came a cycle after its input's stream
+       ended took 25, with no contention.
+     - An output that no other input's descriptors need may be taken off
+       the boundary, and an input that ends a cell may run on to an idle
+       output.
+     - The reviewer's case replayed: 11 cycles a cell.
+       ``+test=latency``.
+   * - F3
+     - high
+     - The rotating workload from some other start vectors, and 19 of 40
+       random permutation lists, stayed at 58% to 80% with the first form
+       of the frame.
+     - The service count, and no pass-over of a head whose outputs are only
+       busy.
+     - ``full_rate_random`` and its long form (64 vectors and lists) at
+       ``DESC_DEPTH`` 3, 4, 7 and 8, record r29.
+   * - F4
+     - medium
+     - A second input waiting for an output that had just ended a cell was
+       held to the next boundary, leaving 13 idle beats on the output.
+     - As F1: the output runs on to the waiting input.
+     - The reviewer's case replayed: ``tx_sop`` 16 cycles apart.
+       ``+test=back_to_back``.
+   * - F5
+     - low
+     - The text promised the latency, the bound on falling back into the
+       frame and full rate with three entries, against F1 to F3.
+     - Text restated for the allocator as built.
+     - This review's cases and the runs above.
+   * - F6
+     - low
+     - The allocator changed while it was being reviewed, so text and RTL
+       were read at different states.
+     - Text and RTL of one commit describe the released allocator.
+     - Record r29 names the commit.

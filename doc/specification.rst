@@ -488,6 +488,11 @@ from 50.9% to 51.2% of the core.
 Release 2.0 adds 768 spare cells (section Spare cells). A group takes
 5.35 um of row (1.44 um2), so the 64 groups take 92 um2, 0.3% of the core.
 
+Release 2.1's allocator, with the cell-time frame, the service counts and
+the test of which outputs several inputs need (section Allocator, credits and
+ordering), synthesizes to 67,105 standard cells with 13,294 flops (record
+r30), 6,703 cells more than release 2.0.
+
 Credits and buffers
 -------------------
 
@@ -973,81 +978,108 @@ credit accounting, drops and counters. Each run ends by checking that each
 sender holds its eight credits again, and all runs together stay under 40
 seconds.
 
-=======================  ==================  ===========================================
-Run                      Figure              What it checks
-=======================  ==================  ===========================================
-``+test=workload``       ``throughput_pct``  400 cell times at full rate on every input,
-                                             unicast, input ``i``'s ``n``-th cell to
-                                             destination (``i`` + ``n``) mod 16, random
-                                             start phases, with 32 ``CREDIT`` reads and
-                                             some writes, each read checked against the
-                                             model and mark <= count. It also gives the
-                                             activity for power.
-``+test=latency``        ``latency_cycles``  single cells on an idle tile, every input to
-                                             every output
-``+test=back_to_back``                       two inputs to one output, and eight cells in
-                                             a row on one input to free outputs.
-                                             ``tx_sop`` is 16 cycles apart with no idle
-                                             beat, and ``rx_credit`` keeps pace. An
-                                             input's second cell, due at another free
-                                             output 15 cycles after its first, over 16
-                                             offsets, starts exactly 16 cycles after
-                                             it.
-``+test=multicast``                          random groups in both epochs with fanout 1
-                                             to 16. An output starved of credits while
-                                             eight cells wait on one input loses nothing,
-                                             keeps order and gives eight credits back. A
-                                             cell's last copy against two busy inputs is
-                                             served within three cell times. An oldest
-                                             cell waits at an output whose credits come
-                                             back one every 32 cycles while its input
-                                             streams younger cells, at all 32 phases,
-                                             and leaves within 24 cycles of the second
-                                             credit back. After a gap the reservation
-                                             of outputs 9 and 15 passes round-robin
-                                             after its last holder.
-``+test=ring``                               register reads and masked writes, table
-                                             updates under full-rate multicast on one
-                                             bank (response within the bound of the Tile
-                                             interface, no header lost, also at
-                                             ``DESC_DEPTH`` 8), two writes in a row
-                                             to one table word (both land), reads
-                                             back to back with the core clock slowed
-                                             below the ring clock, so that the node
-                                             must wait for the last acknowledge to
-                                             fall, unmapped addresses, and a
-                                             ``CREDIT`` write answered ``OK``
-``+test=resets``                             each reset alone in mid-traffic and at each
-                                             handshake phase (each request answered at
-                                             most once, nothing written without a
-                                             request), a transfer in the first cycle
-                                             after each reset, identity map and zero
-                                             counters read right after a core reset,
-                                             20 ``CREDIT`` writes around a core reset,
-                                             each answered once, and every ``CREDIT``
-                                             0x0808 after it
-``+test=errors``                             header check failure, bad destination, empty
-                                             group, no reachable link, credit overrun,
-                                             cuts at beats 1, 2 and 9 into reused slots
-                                             (no old data), a slot freed by a drop in the
-                                             cycle in which another is freed by a read
-``+test=credit``                             0x0808 after power-up and after a core
-                                             reset; outputs 0 to 7 given k = 1 to 8 cells
-                                             with their credits withheld read count
-                                             and mark 8 - k; after the credits return
-                                             the count reads 8 and the mark holds until
-                                             a write; writes with masks and data 0,
-                                             0xFFFF and random; 0x1310 to 0x13FF
-                                             answer ``BAD_ADDRESS``; writes elsewhere
-                                             leave the marks; on output 6, writes and
-                                             reads with a grant, a returned credit or
-                                             both at each edge from ``C - 2`` to
-                                             ``C + 2``, each read exact
-=======================  ==================  ===========================================
+===========================  ==================  ===========================================
+Run                          Figure              What it checks
+===========================  ==================  ===========================================
+``+test=workload``           ``throughput_pct``  400 cell times at full rate on every input,
+                                                 unicast, input ``i``'s ``n``-th cell to
+                                                 destination (``i`` + ``n``) mod 16, random
+                                                 start phases, with 32 ``CREDIT`` reads and
+                                                 some writes, each read checked against the
+                                                 model and mark <= count. It also gives the
+                                                 activity for power.
+``+test=latency``            ``latency_cycles``  single cells on an idle tile, every input to
+                                                 every output
+``+test=back_to_back``                           two inputs to one output, and eight cells in
+                                                 a row on one input to free outputs.
+                                                 ``tx_sop`` is 16 cycles apart with no idle
+                                                 beat, and ``rx_credit`` keeps pace. An
+                                                 input's cells behind a head that waits on
+                                                 a busy output with credits, over 16
+                                                 offsets, are never started ahead of it and
+                                                 start exactly 16 cycles apart.
+``+test=multicast``                              random groups in both epochs with fanout 1
+                                                 to 16. An output starved of credits while
+                                                 eight cells wait on one input loses nothing,
+                                                 keeps order and gives eight credits back. A
+                                                 cell's last copy against two busy inputs is
+                                                 served within three cell times. An oldest
+                                                 cell waits at an output whose credits come
+                                                 back one every 32 cycles while its input
+                                                 streams younger cells, at all 32 phases,
+                                                 and leaves within 24 cycles of the second
+                                                 credit back. After a gap the reservation
+                                                 of outputs 9 and 15 passes round-robin
+                                                 after its last holder.
+``+test=ring``                                   register reads and masked writes, table
+                                                 updates under full-rate multicast on one
+                                                 bank (response within the bound of the Tile
+                                                 interface, no header lost, also at
+                                                 ``DESC_DEPTH`` 8), two writes in a row
+                                                 to one table word (both land), reads
+                                                 back to back with the core clock slowed
+                                                 below the ring clock, so that the node
+                                                 must wait for the last acknowledge to
+                                                 fall, unmapped addresses, and a
+                                                 ``CREDIT`` write answered ``OK``
+``+test=resets``                                 each reset alone in mid-traffic and at each
+                                                 handshake phase (each request answered at
+                                                 most once, nothing written without a
+                                                 request), ``tx_data`` and ``tx_sop`` zero
+                                                 in every cycle with ``tx_valid`` low from
+                                                 the reset edge on, with outputs stopped
+                                                 in mid-cell, a transfer in the first cycle
+                                                 after each reset, identity map and zero
+                                                 counters read right after a core reset,
+                                                 20 ``CREDIT`` writes around a core reset,
+                                                 each answered once, and every ``CREDIT``
+                                                 0x0808 after it
+``+test=errors``                                 header check failure, bad destination, empty
+                                                 group, no reachable link, credit overrun,
+                                                 cuts at beats 1, 2 and 9 into reused slots
+                                                 (no old data), a slot freed by a drop in the
+                                                 cycle in which another is freed by a read
+``+test=credit``                                 0x0808 after power-up and after a core
+                                                 reset; outputs 0 to 7 given k = 1 to 8 cells
+                                                 with their credits withheld read count
+                                                 and mark 8 - k; after the credits return
+                                                 the count reads 8 and the mark holds until
+                                                 a write; writes with masks and data 0,
+                                                 0xFFFF and random; 0x1310 to 0x13FF
+                                                 answer ``BAD_ADDRESS``; writes elsewhere
+                                                 leave the marks; on output 6, writes and
+                                                 reads with a grant, a returned credit or
+                                                 both at each edge from ``C - 2`` to
+                                                 ``C + 2``, each read exact
+``+test=full_rate``          worst input %       rotating unicast at full rate within the
+                                                 senders' credits after a core reset, input
+                                                 ``i``'s first beat 0 at T + 83 + k(i), k =
+                                                 4, 13, 0, 13, 1, 13, 10, 1, 13, 2, 5, 10,
+                                                 1, 14, 5, 11, and 375 cells per input from
+                                                 cycle 3,000 to 9,000 after T
+``+test=full_rate_random``   worst input %       the same from four random start vectors,
+                                                 and with four random permutation lists
+                                                 (every output wanted once per cell time)
+                                                 at random start phases, each judged from
+                                                 cycle 3,000 to 9,000
+``+test=table_updates``      worst input %       multicast of fanout 1 in the rotating
+                                                 pattern on one table bank at full rate,
+                                                 150 ring writes that force table updates,
+                                                 then 375 cells per input from cycle 3,000
+                                                 to 9,000 after the last write, two rounds
+===========================  ==================  ===========================================
 
 The model tracks each output's count edge by edge and finds the capture edge
 ``C`` of each request from the ring edges, so that every read is checked to
 the exact value.
+
+Each full-rate run prints the worst input's share of full rate over its
+windows as the figure ``<run>_worst_input_pct``. The long forms of the three
+(``+test=full_rate_long`` to
+100,000 cycles, ``full_rate_random_long`` with 64 vectors and 64 lists,
+``table_updates_long`` with 12 rounds and four windows each) are too long for
+the sign-off's bench and run by ``make -f tools/sim.mk bench-full-rate`` at
+``DESC_DEPTH`` 3, 4, 7 and 8.
 
 ``throughput_pct`` counts the cells whose beat 0 leaves any output from cell
 time 64 to cell time 400 (cycles 1,024 to 6,399), divides by 16 cells per cell
