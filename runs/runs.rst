@@ -4,7 +4,8 @@ Runs
 The RTL was frozen at commit ca21059 (run r07) and changed twice after, at
 commit 7153414 (run r09) and commit 7a86761 (run r13). Release 1.2 changed it
 by a patch applied to a copy (runs r21 to r24), and release 2.0 folds that
-patch into ``rtl/`` (runs r26 to r28). Each row is one run of the flow, at SS with the specification's uncertainty and
+patch into ``rtl/`` (runs r26 to r28). Release 2.1 changes the allocator
+(runs r29 to r31). Each row is one run of the flow, at SS with the specification's uncertainty and
 5% derates unless the stage says otherwise. Slack is in ps and area is the
 standard-cell area from the stage's own report. A record of each run that
 decided something is beside this file. ``signoff.csv`` is generated: the
@@ -354,3 +355,33 @@ holds later runs within 2% of it.
      - 0 beyond stock classes (sign-off)
      - 15,577 (51%)
      - r28
+   * - r29
+     - cell-time frame in the allocator (attempts)
+     - testbench sweeps and scratch layouts of each attempt
+     - +37.9 (flow, released allocator)
+     - 0
+     - +7.6 at FF (flow)
+     - 0
+     - not run
+     - not recorded
+     - r29
+   * - r30
+     - cell-time frame in the allocator
+     - clean checkout to GDS and views, whole sign-off with ``--record``
+     - +42.2 (sign-off)
+     - 0
+     - +9.0 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 16,475 (54%), 1,628 hold buffers
+     - r30
+   * - r31
+     - cell-time frame in the allocator
+     - release sign-off of release 2.1 on the r30 layout
+     - +42.2 (sign-off)
+     - 0
+     - +9.0 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 16,475 (54%)
+     - r31
