@@ -51,7 +51,8 @@ and would shut pins in, and the chip connects to them as described below. The
 pin positions are those of the routed layouts of runs r14 and r19, which are the same, and
 release 2.0 places every signal pin from a table of release 1.2's routed DEF
 (``flow/pins.tcl``), so its LEF pins equal release 1.2's shape by shape
-(``make lef-pins``, record r27). ``tile_id`` is a static
+(``make lef-pins``, record r27). Release 2.1 places them from the same
+table; its LEF was not compared again. ``tile_id`` is a static
 strap that the chip ties to the tile's number on the ring.
 
 Power grid
@@ -97,7 +98,7 @@ run the full height of the die. Over each macro the M6 straps lie on its M4
 supply pins of the same net and reach them through the M5 straps and via
 arrays at 78 nm cut pitch; the macro grids reach over the halo in x and
 stop half a row short of it in y. The straps take 29.9% of the M6 tracks
-and 29.9% of the M7 tracks over the whole die (runs r19 and r27), against the
+and 29.9% of the M7 tracks over the whole die (runs r19, r27 and r30), against the
 specification's ceiling of 30%.
 
 Feed points
@@ -135,15 +136,14 @@ it, and the chip's budget must leave the tile its 3%.
 
 The sign-off counts each buffer macro's Liberty power at the workload,
 about 5.3 mW, where the specification assumes 2.0 mW, and it can only add to
-that figure. On the routed layout of release 2.0 (run r27) it gives 5.27%
-(36.9 mV) on VDD and 4.37% (30.6 mV) on VSS, both at buffer macros. With
+that figure. On the routed layout of release 2.1 (run r30) it gives 5.31%
+(37.1 mV) on VDD and 4.41% (30.9 mV) on VSS, both at buffer macros. With
 every macro at the specification's power (2.0 mW for each 128x64, 1.5 mW
 for each 256x64) and the rest at the workload's power, our own check
-(``make ir-check``) gives 2.82% (19.7 mV) on VDD, at buffer macro 1's
-terminal, and 2.53% (17.7 mV) on VSS, at a cell at (48.5, 113.9) um. The
-same analysis at the sign-off's power reads at most 0.013 mV less than the
-sign-off at any node above 14 mV (``make ir-correlate``, records r17, r19
-and r27). So the tile meets its share at the specification's power, and
+(``make ir-check``) gives 2.87% (20.1 mV) on VDD, at table macro 0, and
+2.84% (19.9 mV) on VSS, at (123.2, 25.4) um. The same analysis at the
+sign-off's power reads at most 0.013 mV less than the sign-off at any node
+above 14 mV (``make ir-correlate``, records r17, r19, r27 and r30). So the tile meets its share at the specification's power, and
 the chip should plan for about 5.5% inside the
 tile if the macros draw their Liberty power.
 
@@ -158,15 +158,15 @@ the taps. Each SRAM clock pin has a clock gate of its own, enabled by its
 port's enable, and the gates of each quadrant share one SLVT buffer that
 stands beside the quadrant's tap and is fed from it, so the SRAMs are
 clocked somewhat ahead of the registers that drive their inputs (at SS the
-earliest SRAM pin at 249.0 ps, the latest register at 316.0 ps). ``ring_clk`` (10 ns, 100 MHz, asynchronous to
+latest register at 314.0 ps in release 2.1). ``ring_clk`` (10 ns, 100 MHz, asynchronous to
 ``core_clk``) enters on the north edge and has a small tree of its own.
 
 ==============================  =============================  ==================
-Budget                          Limit                          Routed (run r27)
+Budget                          Limit                          Routed (run r30)
 ==============================  =============================  ==================
-``core_clk`` insertion delay    at most 350 ps, pin to         316.0 ps at SS
+``core_clk`` insertion delay    at most 350 ps, pin to         314.0 ps at SS
                                 register and SRAM clock pins
-``core_clk`` skew               at most 80 ps                  67.1 ps at SS
+``core_clk`` skew               at most 80 ps                  52.8 ps at SS
 setup uncertainty               3% of each period (27.3 ps
                                 core, 300 ps ring and shift)
 hold uncertainty                8 ps
@@ -245,14 +245,15 @@ flop of a chain. Clock gates open while ``scan_en`` is high.
 =============  ======================================  ============  ==========
 Chains         Ports                                   Clock         Length
 =============  ======================================  ============  ==========
-16 core        ``scan_in[15:0]``, ``scan_out[15:0]``   ``core_clk``  813 or 814
+16 core        ``scan_in[15:0]``, ``scan_out[15:0]``   ``core_clk``  821 or 822
                                                                      flops each
 1 ring         ``scan_in[16]``, ``scan_out[16]``       ``ring_clk``  217 flops
 =============  ======================================  ============  ==========
 
-The lengths are those of release 2.0 and include the 64 spare flops, four
+The lengths are those of release 2.1 and include the 64 spare flops, four
 or five on each core chain and two on the ring chain (release 1.0 and 1.1:
-804 or 805 and 215; release 1.2: 809 or 810 and 215). The chains are
+804 or 805 and 215; release 1.2: 809 or 810 and 215; release 2.0: 813 or
+814 and 217). The chains are
 stitched by clock leaf once the clock tree is built, so the flop order
 changes from one layout to the next: take it from the release's
 ``mfe_tile.v``, not from an earlier release. Each
@@ -316,7 +317,7 @@ technology LEF, its pins are matched to the netlist's ports by name,
 direction, edge and layer, its size is the frozen outline, and every bump of
 the pattern above lands on a supply pin of its net. Each Liberty model is
 placed in a wrapper and compared port by port with flat routed timing at the
-same corner. Every arc lies within 3 ps (runs r19 and r27), except hold on
+same corner. Every arc lies within 3 ps (runs r19, r27 and r30), except hold on
 ``tile_id``, where the model is up to 9.9 ps stricter than flat timing because
 the router's timer takes a faster arc through one cell whose two inputs
 share that net. ``tile_id`` is a static strap, and the stricter figure is
@@ -330,7 +331,7 @@ of the register nearest the tile's mean arrival. Hold repair and the
 sign-off time each input through the constraints' ``BUFx4`` driver, which
 adds about 11.5 ps at FF and 24 ps at SS to a port whose buffer sits at the
 pin. The views leave the driver out, and without it the release 2.0 views
-(record r27) show one input below zero hold at SS, ``scan_in[3]`` at
+(record r27; not measured again for release 2.1) show one input below zero hold at SS, ``scan_in[3]`` at
 -0.9 ps into the head of core chain 3, one at TT (-0.1 ps,
 ``ring_in_data[57]``) and 27 at FF, worst -2.7 ps at ``rx_valid[5]`` and
 ``ring_in_data[57]``. The 27 at FF are 10 ``ring_in_data`` bits, the
@@ -410,10 +411,10 @@ those of the release before it.
 Open items
 ==========
 
-* The sign-off's static IR drop is 5.27% and 4.37% at the Liberty power of
+* The sign-off's static IR drop is 5.31% and 4.41% at the Liberty power of
   the buffer macros, which it cannot replace with the specification's
-  2.0 mW; at the specification's power the tile meets its 3% share (2.82%
-  and 2.53%, as given under Power grid). The sign-off leaves ``ir`` open,
+  2.0 mW; at the specification's power the tile meets its 3% share (2.87%
+  and 2.84%, as given under Power grid). The sign-off leaves ``ir`` open,
   so the tile is not signed off.
 * The release verdicts and every open item of the tile are listed in the
   README, section Releases and Open.
