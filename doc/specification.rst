@@ -924,6 +924,8 @@ Release    Core chains         Ring chain  Source
                                            shortest
 2.0        813 or 814 flops    217 flops   target, with the 62 core and two ring
                                            spare flops
+2.1        821 or 822 flops    217 flops   record r30, with the allocator's frame
+                                           and service counts
 =========  ==================  ==========  =====================================
 
 The chains are stitched by location after placement and stitched again by
