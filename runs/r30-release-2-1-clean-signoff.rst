@@ -120,3 +120,10 @@ runs at ``DESC_DEPTH`` 3 and 8.
 Not run: ``make lef-pins`` and ``make drc-windows``, which need a reference
 release built from its own commit, and the input hold of the views without
 port drivers.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 8c2ace0 with an empty ``HOME``
+passed 13 of 13 steps in 522 s. The commits after it change documents,
+records and pending rows only.
