@@ -51,16 +51,13 @@ module mfe_allocator #(
   logic [15:0] select [16];
   logic [15:0] reserve_valid;
   logic [15:0] reserve_input [16];
-  logic [15:0] output_settled;
   logic [15:0] output_fresh;
-  logic [15:0] output_settled_predicted;
   logic [15:0] output_fresh_predicted;
 
   // state by input
   logic [3:0]  input_count [16];
   logic [15:0] input_idle;
   logic [15:0] input_idle_predicted;
-  logic [15:0] input_settled;
   logic [15:0] input_fresh;
   logic [15:0] request_outputs [16];
   logic [2:0]  request_slot [16];
@@ -73,6 +70,7 @@ module mfe_allocator #(
   logic [15:0] output_alone;
   logic [2:0]  service [16];
   logic [1:0]  head_wait [16];
+  logic [1:0]  absent [16];
   logic [6:0]  weight [16];
   logic [15:0] candidate_outputs [16];
   logic [15:0] behind_other [16];
@@ -110,7 +108,6 @@ module mfe_allocator #(
     logic [15:0] credit_view;
     logic [15:0] free_view;
     logic [15:0] holder;
-    logic        settled_predicted;
 
     // an output reserved for another input counts as out of credits
     for (genvar o = 0; o < 16; o++) begin : g_view
@@ -118,18 +115,15 @@ module mfe_allocator #(
     end
 
     // Outputs that the frame lets this input take in the grant cycle. An output
-    // that ends a cell is offered to every input, so that an input waiting for
-    // it can outrank a pair that would keep it.
+    // that ends a cell is offered to every input, so that a waiting input with
+    // a lower count holds back a pair that would keep it, and takes it at the
+    // boundary.
     for (genvar o = 0; o < 16; o++) begin : g_holder
       assign holder[o] = reserve_valid[o] & reserve_input[o][i];
     end
 
-    assign settled_predicted = boundary ? input_idle[i] : input_settled[i];
-
     assign free_view = output_free_predicted
-                       & ({16{boundary_predicted}} | holder
-                          | (output_settled_predicted & {16{settled_predicted | (input_count[i] == 4'd1)}})
-                          | output_fresh_predicted | ~output_shared);
+                       & ({16{boundary_predicted}} | holder | output_fresh_predicted | ~output_shared);
 
     assign candidate_outputs[i] = next_outputs;
 
@@ -167,16 +161,16 @@ module mfe_allocator #(
   end
 
   // Frame. Off the boundary an output and an input may only start a cell
-  // together when no other input needs the output, or when each of them has
-  // been free since the last boundary or has just ended a cell. Anything else
-  // waits for the boundary, so a pair that came out of step falls back into
-  // the frame within one cell time. A reserved output takes its holder at
-  // once, to keep the reservation's bound.
+  // together when no other input needs the output, or when both ended a cell
+  // in the cycle before, so that a pair keeps its step only as long as both
+  // sides run back to back. Anything else waits for the boundary, so whatever
+  // came out of step falls back into the frame within one cell time and stays
+  // there. A reserved output takes its holder at once, to keep the
+  // reservation's bound.
   assign tile_quiet = (&output_free) & (&input_idle);
   assign boundary_predicted = (frame == 4'd15);
 
   for (genvar o = 0; o < 16; o++) begin : g_frame_view
-    assign output_settled_predicted[o] = boundary ? output_free[o] : output_settled[o];
     assign output_fresh_predicted[o] = (output_count[o] == 4'd1);
   end
 
@@ -215,12 +209,10 @@ module mfe_allocator #(
   for (genvar o = 0; o < 16; o++) begin : g_output
     logic enable;
     logic enable_any;
-    logic enable_settled;
     logic enable_fresh;
 
     assign enable_any = output_free[o] & output_credit[o];
     assign enable = enable_any & boundary;
-    assign enable_settled = output_settled[o] & output_credit[o];
     assign enable_fresh = output_fresh[o] & output_credit[o];
 
     for (genvar i = 0; i < 16; i++) begin : g_request
@@ -228,8 +220,7 @@ module mfe_allocator #(
       logic in_frame;
 
       assign allowed = !reserve_valid[o] | reserve_input[o][i];
-      assign in_frame = (enable & input_idle[i])
-                        | ((enable_settled | enable_fresh) & (input_settled[i] | input_fresh[i]));
+      assign in_frame = (enable & input_idle[i]) | (enable_fresh & input_fresh[i]);
       assign arbiter_request[o][i] = request_outputs[i][o] & allowed
                                      & (in_frame | ((reserve_valid[o] | output_alone[o]) & input_idle[i] & enable_any));
     end
@@ -260,7 +251,6 @@ module mfe_allocator #(
         output_count[o] <= '0;
         output_free[o] <= 1'b1;
         output_free_predicted[o] <= 1'b1;
-        output_settled[o] <= 1'b1;
         output_fresh[o] <= 1'b0;
         credit[o] <= OUT_CREDITS;
         output_credit[o] <= 1'b1;
@@ -275,7 +265,6 @@ module mfe_allocator #(
         end
         output_free[o] <= !grant_any[o] & (output_count[o] <= 4'd1);
         output_free_predicted[o] <= !grant_any[o] & (output_count[o] <= 4'd2);
-        output_settled[o] <= (boundary ? output_free[o] : output_settled[o]) & !grant_any[o];
         output_fresh[o] <= !grant_any[o] & (output_count[o] == 4'd1);
 
         // a grant and a returned credit in one cycle cancel
@@ -365,18 +354,33 @@ module mfe_allocator #(
   end
 
   // Service priority. Each input counts the cells it has started since the
-  // tile was last quiet (0 to 7), and whenever every input has started one,
-  // all counts drop by one. Of the inputs that request one output, those with
-  // the lowest count keep their request, so that an input that fell a cell
-  // behind the others at full load catches up.
+  // tile was last quiet (0 to 7), and whenever every input that sends has
+  // started one, all counts drop by one. Of the inputs that request one
+  // output, those with the lowest count keep their request, so that an input
+  // that fell a cell behind the others at full load catches up.
   logic [15:0] served_some;
   logic        all_served;
 
   for (genvar i = 0; i < 16; i++) begin : g_served
-    assign served_some[i] = (service[i] != 3'd0);
+    assign served_some[i] = (service[i] != 3'd0) | (absent[i] == 2'd2);
   end
 
   assign all_served = &served_some;
+
+  // An input that has held no descriptor and streamed nothing through two
+  // boundaries of a busy tile is left out of the count, so that an idle link
+  // cannot hold the other counts at their ceiling.
+  for (genvar i = 0; i < 16; i++) begin : g_absent
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        absent[i] <= '0;
+      end else if ((tile_quiet & !(|grant_any)) || !input_idle[i] || entry_valid[ENTRIES*i]) begin
+        absent[i] <= '0;
+      end else if (boundary && absent[i] != 2'd2) begin
+        absent[i] <= absent[i] + 2'd1;
+      end
+    end
+  end
 
   for (genvar i = 0; i < 16; i++) begin : g_weight
     logic lower;
@@ -469,7 +473,6 @@ module mfe_allocator #(
         input_count[i] <= '0;
         input_idle[i] <= 1'b1;
         input_idle_predicted[i] <= 1'b1;
-        input_settled[i] <= 1'b1;
         input_fresh[i] <= 1'b0;
         input_grant[i] <= 1'b0;
       end else begin
@@ -480,7 +483,6 @@ module mfe_allocator #(
         end
         input_idle[i] <= !input_granted[i] & (input_count[i] <= 4'd1);
         input_idle_predicted[i] <= !input_granted[i] & (input_count[i] <= 4'd2);
-        input_settled[i] <= (boundary ? input_idle[i] : input_settled[i]) & !input_granted[i];
         input_fresh[i] <= !input_granted[i] & (input_count[i] == 4'd1);
         input_grant[i] <= input_granted[i];
       end
