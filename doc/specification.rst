@@ -235,19 +235,15 @@ start a cell together in two cases:
 
 * no descriptor of another input needs the output, so a cell that meets no
   contention leaves at once and the latency stays at 11 cycles
-* each of the two has either been free since the last boundary or ended a
-  cell in the cycle before, so a pair runs back to back in its own step, an
-  input runs on to an idle output, and an output runs on to an input that
-  was waiting for it
+* both of them ended a cell in the cycle before, so a pair that runs back to
+  back keeps its step
 
-Any other pair waits for the next boundary. In practice that is an input or
-output that ended a cell between boundaries, was not taken up at once, and
-meets contention. A reserved output (below) grants its holder whatever the
-frame. While the tile is quiet (every output free and every stream idle)
-each cycle is a boundary. For two cell times
-after a quiet spell, or until a grant falls on a boundary, each grant moves
-the next boundary to 16 cycles after it, so that the first cells of a burst,
-which arrive over up to two cell times, line up behind the last of them.
+Any other pair waits for the next boundary. A reserved output (below) grants
+its holder whatever the frame. While the tile is quiet (every output free and
+every stream idle) each cycle is a boundary. For two cell times after a quiet
+spell, or until a grant falls on a boundary, each grant moves the next
+boundary to 16 cycles after it, so that the first cells of a burst, which
+arrive over up to two cell times, line up behind the last of them.
 
 The frame is what keeps full rate. Each input and each output is busy for
 exactly 16 cycles after a grant, so it keeps the phase (cycle mod 16) of its
@@ -255,23 +251,44 @@ last grant. An output is only served back to back when the input that needs
 it next frees up in the same cycle, and under uniform unicast every input
 visits every output, so that holds only when all inputs and outputs share one
 phase. Without a frame the phases drift and never merge, and the tile can
-settle well below full rate. With it, an input or output that is out of step
-waits for the boundary once, at most 15 cycles, and is then in step. At full
-load every grant falls on a boundary, and inputs that collide on an output
-pass each other within a few cell times.
+settle well below full rate. With the frame, an input or output leaves the
+boundary's phase only through an uncontended cell or a reservation, and it
+keeps an off-boundary phase only while it is taken up in the very cycle in
+which it frees up. Once it waits, it waits for the next boundary, at most 15
+cycles, and from then on it starts cells on the boundary for as long as it
+meets contention. Under contention, then, phases only ever merge into the
+boundary's.
 
-Inputs can also fall out of step by a whole cell. Under random permutation
-lists (every output wanted once per cell time) an input that is one cell
-ahead of the others collides in every cell time. Each input therefore counts
-the cells it has started since the tile was last quiet (0 to 7), and whenever
-every input has started one, all counts drop by one. In the request stage,
-where several inputs ask for one output, only those with the lowest count
-keep that request, so an input that is ahead gives way and falls back into
-step. An input whose oldest descriptor has waited through two boundaries
-ranks with the lowest count, so the count cannot starve a cell. For the same reason an output that ends a cell is offered to
-every input in the request stage, and a waiting input with a lower count then
-holds back a pair that would otherwise keep the output. Round-robin decides
-among the inputs that keep their request.
+An earlier form of the frame also let an output that ended a cell off the
+boundary pass straight to an input that had been waiting since the boundary,
+and an input that ended a cell pass to an output that had been idle since
+then. Each such start hands one side's phase to the other, so a group of
+inputs that were the only ones to want a group of outputs could keep several
+phases for good. For example, with two permutations P[0] = 2, 13, 5, 10, 6,
+12, 15, 3, 14, 8, 0, 7, 11, 9, 1, 4 and P[1] = 7, 9, 5, 6, 4, 15, 3, 12, 0,
+11, 2, 14, 8, 1, 10, 13 in turn, inputs 0, 8, 10 and 11 alone want outputs 0,
+2, 7 and 14. From the start phases of the testbench's ``full_rate_ring`` run
+they settled at three grants per cell time for the four, three quarters of
+full rate. The cost of the present rule is that an output that ends a cell
+off the boundary while another input waits for it stays idle until the
+boundary, at most 15 cycles, once.
+
+Inputs can also fall out of step by a whole cell. Under permutation lists
+(every output wanted once per cell time) an input that is one cell ahead of
+the others collides in every cell time. Each input therefore counts the cells
+it has started since the tile was last quiet (0 to 7), and whenever every
+input that sends has started one, all counts drop by one. In the request
+stage, where several inputs ask for one output, only those with the lowest
+count keep that request, so an input that is ahead gives way and falls back
+into step. An input that has held no descriptor and streamed nothing through
+two boundaries of a busy tile does not send, and it is left out of that rule.
+Without this an idle link would hold every other count at its ceiling of 7,
+where the counts rank nothing. An input whose oldest descriptor has waited
+through two boundaries ranks with the lowest count, so the count cannot
+starve a cell. For the same reason an output that ends a cell is offered to
+every input in the request stage. A waiting input with a lower count then
+holds back a pair that would otherwise keep the output, and takes the output
+at the boundary. Round-robin decides among the inputs that keep their request.
 
 An input may pass over its oldest descriptor without limit while none of the
 outputs that the descriptor still needs has a credit, so a stalled destination
@@ -491,7 +508,9 @@ Release 2.0 adds 768 spare cells (section Spare cells). A group takes
 Release 2.1's allocator, with the cell-time frame, the service counts and
 the test of which outputs several inputs need (section Allocator, credits and
 ordering), synthesizes to 67,105 standard cells with 13,294 flops (record
-r30), 6,703 cells more than release 2.0.
+r30), 6,703 cells more than release 2.0. Release 2.2 changes only the
+frame's rule off the boundary and the service count, and synthesizes to
+67,543 cells with the same 13,294 flops (record r32).
 
 Credits and buffers
 -------------------
@@ -513,9 +532,9 @@ Descriptor depth
 ----------------
 
 At full rate the lookup is busy in each cycle (16 links, one header each 16
-cycles), so the round-robin makes a header wait at most 15 cycles. Every
-grant then falls on a frame boundary (section Allocator, credits and
-ordering), so each cell waits up to 15 cycles for the boundary after its
+cycles), so the round-robin makes a header wait at most 15 cycles. A cell
+that meets contention starts on a frame boundary (section Allocator, credits
+and ordering), so it waits up to 15 cycles for the boundary after its
 descriptor is written, and a cell that loses a collision there waits one cell
 time more. Two entries cover a cell waiting for its boundary while the next
 header is reserved, and the third covers a cell that lost a collision, so
@@ -1064,6 +1083,16 @@ Run                          Figure              What it checks
                                                  (every output wanted once per cell time)
                                                  at random start phases, each judged from
                                                  cycle 3,000 to 9,000
+``+test=full_rate_ring``     worst input %       unicast within the senders' credits after
+                                                 a core reset, input ``i``'s ``n``-th cell
+                                                 to P[``n`` mod 2][``i``] of the two
+                                                 permutations given in section Allocator,
+                                                 credits and ordering, first beat 0 at
+                                                 T + 100 + k(i), k = 15, 2, 5, 14, 15, 14,
+                                                 4, 0, 0, 0, 8, 1, 4, 15, 3, 3, and 375
+                                                 cells per input from cycle 3,000 to 9,000;
+                                                 ``+test=full_rate_ring_idle`` the same with
+                                                 input 7 idle, judged on the other fifteen
 ``+test=table_updates``      worst input %       multicast of fanout 1 in the rotating
                                                  pattern on one table bank at full rate,
                                                  150 ring writes that force table updates,
@@ -1076,10 +1105,11 @@ The model tracks each output's count edge by edge and finds the capture edge
 the exact value.
 
 Each full-rate run prints the worst input's share of full rate over its
-windows as the figure ``<run>_worst_input_pct``. The long forms of the three
-(``+test=full_rate_long`` to
-100,000 cycles, ``full_rate_random_long`` with 64 vectors and 64 lists,
-``table_updates_long`` with 12 rounds and four windows each) are too long for
+windows as the figure ``<run>_worst_input_pct``. The long forms
+(``+test=full_rate_long`` to 100,000 cycles, ``full_rate_random_long`` with
+64 vectors and 64 lists, ``table_updates_long`` with 12 rounds and four
+windows each, and ``full_rate_ring_long`` with both ring cases to 99,000 and
+63,000 cycles and input 7 at each of its 16 start phases) are too long for
 the sign-off's bench and run by ``make -f tools/sim.mk bench-full-rate`` at
 ``DESC_DEPTH`` 3, 4, 7 and 8.
 
