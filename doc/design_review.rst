@@ -585,3 +585,47 @@ and F6 is answered by reviewing text and RTL of one commit.
        were read at different states.
      - Text and RTL of one commit describe the released allocator.
      - Record r29 names the commit.
+
+Release 2.2
+===========
+
+Release 2.2 mends the allocator once more (T3). Its frame rule and service
+count change, so a reviewer who had no part in the change read the new text
+and RTL of commit 6927288 and ran cases through the tile's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - T3
+     - high
+     - Two permutations in turn (P[0] = 2, 13, 5, 10, 6, 12, 15, 3, 14, 8, 0,
+       7, 11, 9, 1, 4 and P[1] = 7, 9, 5, 6, 4, 15, 3, 12, 0, 11, 2, 14, 8,
+       1, 10, 13), first beats at T + 100 + k(i), k = 15, 2, 5, 14, 15, 14,
+       4, 0, 0, 0, 8, 1, 4, 15, 3, 3: inputs 0, 8, 10 and 11 took 281 or 282
+       of 375 cells in every window to 99,000 cycles, also with input 7
+       idle. Lists of 64 permutations with one idle input settled at 55%
+       to 65% in some trials. Off-boundary hand-offs kept three phases in a
+       closed group, and an idle input held the service counts at 7.
+     - Off the boundary only uncontended cells and pairs that both ended a
+       cell in the cycle before start. An input that holds no descriptor
+       and streams nothing through two boundaries of a busy tile leaves the
+       service count (specification, section Allocator, credits and
+       ordering).
+     - ``full_rate_ring`` and ``full_rate_ring_idle`` in the bench,
+       ``full_rate_ring_long`` at ``DESC_DEPTH`` 3, 4, 7 and 8, record r32.
+   * - F4
+     - medium
+     - Release 2.1's answer to F4 (an output that ends a cell runs on to an
+       input waiting since the boundary) is one of the hand-offs that T3
+       removes.
+     - An output that ends a cell off the boundary while another input
+       waits for it idles until the boundary, at most 15 cycles, once. Both
+       are then on the frame.
+     - ``+test=back_to_back`` (two inputs on one output from a quiet tile,
+       16 cycles apart).
