@@ -407,6 +407,15 @@ those of the release before it.
   spare groups above, and the scan chains ordered by clock leaf. It changes
   nothing at the pins and nothing in the register map. For test, the chains
   are longer by the spare flops and their order is new.
+* Release 2.1 is a new layout with the allocator's cell-time frame and
+  service counts, which bring full-rate unicast back to full rate from any
+  start phases, and with ``tx_data`` held at zero from the edge at which a
+  core reset drops ``tx_valid``. For test, the chain lengths changed (821 or
+  822 core flops, 217 on the ring chain).
+* Release 2.2 is a new layout with the allocator's frame rule and service
+  count mended, so that permutation traffic reaches full rate also where a
+  group of inputs alone wants a group of outputs, and with idle inputs. The
+  pins, register map and port behaviour are release 2.1's.
 
 Open items
 ==========
