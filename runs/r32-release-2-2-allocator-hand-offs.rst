@@ -86,5 +86,7 @@ The change is small in cells but not local to a few gates, so release 2.2
 is a new run of release 2.1's flow rather than an ECO. A trial run on the
 RTL of commit 6927288 gave 67,543 cells after synthesis (release 2.1:
 67,105) with 13,294 flops, and a routed layout with setup +30.2 ps and
-hold +7.3 ps in the flow's final report. The whole sign-off of that layout
-is record r33.
+hold +7.3 ps in the flow's final report. The whole sign-off of commit d421c72 (45.7 min)
+gave SIGNOFF FAIL: 25 checks pass, ir is open on its tool: rows, and design
+fails on 13 bench runs against 12, which commit 00aab7a mends. It was not
+repeated.
