@@ -239,11 +239,18 @@ start a cell together in two cases:
   back keeps its step
 
 Any other pair waits for the next boundary. A reserved output (below) grants
-its holder whatever the frame. While the tile is quiet (every output free and
-every stream idle) each cycle is a boundary. For two cell times after a quiet
-spell, or until a grant falls on a boundary, each grant moves the next
-boundary to 16 cycles after it, so that the first cells of a burst, which
-arrive over up to two cell times, line up behind the last of them.
+its holder whatever the frame. A cycle that follows a quiet one (every output
+free and every stream idle) is a boundary, so while the tile stays quiet each
+cycle is a boundary. The request stage offers an output that several inputs
+need only for a boundary. It predicts the boundary from the frame count and
+from the quiet state, and the grant stage takes that prediction as its
+boundary one cycle later, so that both agree in a quiet spell, while the frame
+settles after one, and in the steady frame. Cells that wait for an output
+therefore get it at the next boundary, also when the rest of the tile has
+fallen quiet. For two cell times after a quiet spell, or until a grant falls
+on a boundary, each grant moves the next boundary to 16 cycles after it, so
+that the first cells of a burst, which arrive over up to two cell times, line
+up behind the last of them.
 
 The frame is what keeps full rate. Each input and each output is busy for
 exactly 16 cycles after a grant, so it keeps the phase (cycle mod 16) of its
@@ -257,21 +264,9 @@ keeps an off-boundary phase only while it is taken up in the very cycle in
 which it frees up. Once it waits, it waits for the next boundary, at most 15
 cycles, and from then on it starts cells on the boundary for as long as it
 meets contention. Under contention, then, phases only ever merge into the
-boundary's.
-
-An earlier form of the frame also let an output that ended a cell off the
-boundary pass straight to an input that had been waiting since the boundary,
-and an input that ended a cell pass to an output that had been idle since
-then. Each such start hands one side's phase to the other, so a group of
-inputs that were the only ones to want a group of outputs could keep several
-phases for good. For example, with two permutations P[0] = 2, 13, 5, 10, 6,
-12, 15, 3, 14, 8, 0, 7, 11, 9, 1, 4 and P[1] = 7, 9, 5, 6, 4, 15, 3, 12, 0,
-11, 2, 14, 8, 1, 10, 13 in turn, inputs 0, 8, 10 and 11 alone want outputs 0,
-2, 7 and 14. From the start phases of the testbench's ``full_rate_ring`` run
-they settled at three grants per cell time for the four, three quarters of
-full rate. The cost of the present rule is that an output that ends a cell
-off the boundary while another input waits for it stays idle until the
-boundary, at most 15 cycles, once.
+boundary's. The cost of this rule is that an output that ends a cell off the
+boundary while another input waits for it stays idle until the boundary, at
+most 15 cycles, once.
 
 Inputs can also fall out of step by a whole cell. Under permutation lists
 (every output wanted once per cell time) an input that is one cell ahead of
@@ -1085,9 +1080,11 @@ Run                          Figure              What it checks
                                                  cycle 3,000 to 9,000
 ``+test=full_rate_ring``     worst input %       unicast within the senders' credits after
                                                  a core reset, input ``i``'s ``n``-th cell
-                                                 to P[``n`` mod 2][``i``] of the two
-                                                 permutations given in section Allocator,
-                                                 credits and ordering, first beat 0 at
+                                                 to P[``n`` mod 2][``i``], with P[0] = 2,
+                                                 13, 5, 10, 6, 12, 15, 3, 14, 8, 0, 7, 11,
+                                                 9, 1, 4 and P[1] = 7, 9, 5, 6, 4, 15, 3,
+                                                 12, 0, 11, 2, 14, 8, 1, 10, 13, first beat
+                                                 0 at
                                                  T + 100 + k(i), k = 15, 2, 5, 14, 15, 14,
                                                  4, 0, 0, 0, 8, 1, 4, 15, 3, 3, and 375
                                                  cells per input from cycle 3,000 to 9,000;
