@@ -168,6 +168,12 @@ module mfe_allocator #(
   // there. A reserved output takes its holder at once, to keep the
   // reservation's bound.
   assign tile_quiet = (&output_free) & (&input_idle);
+
+  // A quiet cycle is followed by a boundary unless it grants, so the request
+  // stage offers contended outputs in every quiet cycle. Without that, cells
+  // that wait for an output that frees up just as the tile falls quiet would
+  // never be requested again. Where a grant moves the boundary, the offer
+  // only costs that cycle.
   assign boundary_predicted = (frame == 4'd15) | tile_quiet;
 
   for (genvar o = 0; o < 16; o++) begin : g_frame_view
@@ -181,29 +187,27 @@ module mfe_allocator #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frame <= '0;
+      boundary <= 1'b1;
       anchored <= 1'b0;
       settling <= '0;
     end else if (tile_quiet & !(|grant_any)) begin
       frame <= '0;
+      boundary <= 1'b1;
       anchored <= 1'b0;
       settling <= '0;
     end else if (!anchored) begin
       settling <= settling + 5'd1;
       anchored <= (boundary & !tile_quiet & (|grant_any)) | (settling == 5'd31);
-      frame <= (|grant_any) ? 4'd1 : frame + 4'd1;
+      if (|grant_any) begin
+        frame <= 4'd1;
+        boundary <= 1'b0;
+      end else begin
+        frame <= frame + 4'd1;
+        boundary <= (frame == 4'd15);
+      end
     end else begin
       frame <= frame + 4'd1;
-    end
-  end
-
-  // Every quiet cycle is followed by a boundary. The grant stage takes the
-  // boundary that the request stage predicted, so that an output that several
-  // inputs wait for is offered to them in every state of the frame.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      boundary <= 1'b1;
-    end else begin
-      boundary <= boundary_predicted;
+      boundary <= (frame == 4'd15);
     end
   end
 
