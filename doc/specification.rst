@@ -239,18 +239,22 @@ start a cell together in two cases:
   back keeps its step
 
 Any other pair waits for the next boundary. A reserved output (below) grants
-its holder whatever the frame. A cycle that follows a quiet one (every output
-free and every stream idle) is a boundary, so while the tile stays quiet each
-cycle is a boundary. The request stage offers an output that several inputs
-need only for a boundary. It predicts the boundary from the frame count and
-from the quiet state, and the grant stage takes that prediction as its
-boundary one cycle later, so that both agree in a quiet spell, while the frame
-settles after one, and in the steady frame. Cells that wait for an output
-therefore get it at the next boundary, also when the rest of the tile has
-fallen quiet. For two cell times after a quiet spell, or until a grant falls
-on a boundary, each grant moves the next boundary to 16 cycles after it, so
-that the first cells of a burst, which arrive over up to two cell times, line
-up behind the last of them.
+its holder whatever the frame. While the tile is quiet (every output free and
+every stream idle) each cycle is a boundary. For two cell times after a quiet
+spell, or until a grant falls on a boundary, each grant moves the next
+boundary to 16 cycles after it, so that the first cells of a burst, which
+arrive over up to two cell times, line up behind the last of them.
+
+The request stage offers an output that several inputs need only for a
+boundary, so it must foresee every boundary that the grant stage will take.
+A boundary follows a quiet cycle without a grant, or a cycle in which the
+frame count is 15. The request stage therefore offers such outputs in every
+quiet cycle and whenever the count is 15, and cells that wait for an output
+get it at the next boundary in a quiet spell, while the frame settles and in
+the steady frame alike. Where a grant in the same cycle moves the boundary,
+the offer lapses for that cycle and the cells wait for the boundary that
+follows. The offer cannot wait for the grant to be known, because the
+request is registered a cycle ahead of it.
 
 The frame is what keeps full rate. Each input and each output is busy for
 exactly 16 cycles after a grant, so it keeps the phase (cycle mod 16) of its
@@ -505,7 +509,9 @@ the test of which outputs several inputs need (section Allocator, credits and
 ordering), synthesizes to 67,105 standard cells with 13,294 flops (record
 r30), 6,703 cells more than release 2.0. Release 2.2 changes only the
 frame's rule off the boundary and the service count, and synthesizes to
-67,543 cells with the same 13,294 flops (record r32).
+67,543 cells with the same 13,294 flops (record r32). Release 2.3 changes
+only the request stage's view of the boundary after a quiet cycle and
+synthesizes to 65,918 cells with the same flops (record r33).
 
 Credits and buffers
 -------------------
