@@ -629,3 +629,37 @@ and RTL of commit 6927288 and ran cases through the tile's testbench.
        are then on the frame.
      - ``+test=back_to_back`` (two inputs on one output from a quiet tile,
        16 cycles apart).
+
+Release 2.3
+===========
+
+Release 2.3 mends a hang that release 2.2's allocator brought (T4). The
+change is one term of the request stage's boundary prediction. It was
+checked by the testbench runs below and was not read by a reviewer outside
+the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - T4
+     - high
+     - Input 0 sends three cells to output 1 (beat 0 at T + 100, 116 and
+       132), input 2 one cell to output 5 at T + 133, and inputs 3 and 4 one
+       cell each to output 5 at T + 136 and T + 138. Output 5 frees up off
+       the boundary just as the rest of the tile falls quiet, and the cells
+       of inputs 3 and 4 never leave. The same hold follows withheld credits
+       that return with no other traffic.
+     - The request stage offers contended outputs in every quiet cycle as
+       well as at frame count 15, so it foresees every boundary that the
+       grant stage takes (specification, section Allocator, credits and
+       ordering).
+     - ``+test=back_to_back`` (the case above and a sweep of 64 cases),
+       ``+test=credit`` (withheld credits, 32 cases), ``full_rate_lists``
+       and ``full_rate_lists_long`` at ``DESC_DEPTH`` 3, 4, 7 and 8, record
+       r33.

@@ -412,10 +412,16 @@ those of the release before it.
   start phases, and with ``tx_data`` held at zero from the edge at which a
   core reset drops ``tx_valid``. For test, the chain lengths changed (821 or
   822 core flops, 217 on the ring chain).
-* Release 2.2 is a new layout with the allocator's frame rule and service
-  count mended, so that permutation traffic reaches full rate also where a
-  group of inputs alone wants a group of outputs, and with idle inputs. The
-  pins, register map and port behaviour are release 2.1's.
+* Release 2.2 mended the allocator's frame rule and service count, so that
+  permutation traffic reaches full rate also where a group of inputs alone
+  wants a group of outputs, and with idle inputs. Its layout (commit
+  d421c72) was not signed off and must not be used, because its allocator
+  can hold cells that several inputs wait for on one output once the rest of
+  the tile falls quiet.
+* Release 2.3 is a new layout with release 2.2's allocator and that hold
+  mended, so that waiting cells leave at the next frame boundary whatever
+  the rest of the tile does. The pins, register map and port behaviour are
+  release 2.1's.
 
 Open items
 ==========
