@@ -1019,7 +1019,20 @@ Run                          Figure              What it checks
                                                  input's cells behind a head that waits on
                                                  a busy output with credits, over 16
                                                  offsets, are never started ahead of it and
-                                                 start exactly 16 cycles apart.
+                                                 start exactly 16 cycles apart. Input 0
+                                                 sends three cells to output 1 (beat 0 at
+                                                 T + 100, 116, 132), input 2 one to output
+                                                 5 at T + 133, inputs 3 and 4 one each to
+                                                 output 5 at T + 136 and 138: input 3's cell
+                                                 starts within 15 cycles of the end of
+                                                 input 2's and input 4's a cell time later.
+                                                 The same with input 2's cell at each of 16
+                                                 offsets and two or three inputs waiting,
+                                                 on a tile that falls quiet or beside
+                                                 traffic on outputs 8 to 15. A cell that k
+                                                 other cells of its case need its output
+                                                 for leaves within 11 + 16(k + 1) + 15
+                                                 cycles.
 ``+test=multicast``                              random groups in both epochs with fanout 1
                                                  to 16. An output starved of credits while
                                                  eight cells wait on one input loses nothing,
@@ -1072,7 +1085,13 @@ Run                          Figure              What it checks
                                                  leave the marks; on output 6, writes and
                                                  reads with a grant, a returned credit or
                                                  both at each edge from ``C - 2`` to
-                                                 ``C + 2``, each read exact
+                                                 ``C + 2``, each read exact. Output 5's
+                                                 partner withholds credits while inputs 2,
+                                                 3, 4 and 6 queue three cells each and
+                                                 returns them at each of 16 offsets, alone
+                                                 or after traffic on output 1: every cell
+                                                 leaves within 11 + 16 x 4 + 15 cycles of
+                                                 the return
 ``+test=full_rate``          worst input %       rotating unicast at full rate within the
                                                  senders' credits after a core reset, input
                                                  ``i``'s first beat 0 at T + 83 + k(i), k =
@@ -1083,7 +1102,14 @@ Run                          Figure              What it checks
                                                  and with four random permutation lists
                                                  (every output wanted once per cell time)
                                                  at random start phases, each judged from
-                                                 cycle 3,000 to 9,000
+                                                 cycle 3,000 to 9,000, then nine random
+                                                 lists of 2 to 64 permutations in turn
+                                                 with none, one and two inputs idle (three
+                                                 each) and egress credits back 1 to 4
+                                                 cycles after beat 15, judged on every
+                                                 sending input;
+                                                 ``+test=full_rate_lists`` 112 such lists
+                                                 (16, 48 and 48)
 ``+test=full_rate_ring``     worst input %       unicast within the senders' credits after
                                                  a core reset, input ``i``'s ``n``-th cell
                                                  to P[``n`` mod 2][``i``], with P[0] = 2,
@@ -1111,10 +1137,12 @@ Each full-rate run prints the worst input's share of full rate over its
 windows as the figure ``<run>_worst_input_pct``. The long forms
 (``+test=full_rate_long`` to 100,000 cycles, ``full_rate_random_long`` with
 64 vectors and 64 lists, ``table_updates_long`` with 12 rounds and four
-windows each, and ``full_rate_ring_long`` with both ring cases to 99,000 and
-63,000 cycles and input 7 at each of its 16 start phases) are too long for
-the sign-off's bench and run by ``make -f tools/sim.mk bench-full-rate`` at
-``DESC_DEPTH`` 3, 4, 7 and 8.
+windows each, ``full_rate_ring_long`` with both ring cases to 99,000 and
+63,000 cycles and input 7 at each of its 16 start phases, and
+``full_rate_lists_long`` with 240 random lists, 48 with all inputs sending
+and 96 each with one and two idle) are too long for the sign-off's bench
+and run by ``make -f tools/sim.mk bench-full-rate`` at ``DESC_DEPTH`` 3, 4,
+7 and 8.
 
 ``throughput_pct`` counts the cells whose beat 0 leaves any output from cell
 time 64 to cell time 400 (cycles 1,024 to 6,399), divides by 16 cells per cell
