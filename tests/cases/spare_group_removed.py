@@ -76,7 +76,11 @@ def scan_layout(design, masters, settings):
 
 
 def pick_group(design, masters, settings, chains, position):
-    """The core group whose removal leaves the chains balanced and moves a cell farthest from any spare."""
+    """The core group whose removal leaves the chains balanced and moves a cell farthest from any spare.
+
+    Where no spare flop sits on a longest core chain, the group comes from a shorter chain, and the
+    copy then also fails the chain balance.
+    """
     longest = max(len(chains[chain]) for chain in range(check.CORE_CHAINS))
     groups, _ = check.spare_groups(design)
     centres = check.group_centres(design, masters, groups)
@@ -89,12 +93,13 @@ def pick_group(design, masters, settings, chains, position):
             continue
         chain, index = position[cells["flop"]]
         # The last flop of a chain stays, since the chain's end is checked.
-        if chain == check.RING_CHAIN or len(chains[chain]) != longest or index == longest - 1:
+        if chain == check.RING_CHAIN or index == len(chains[chain]) - 1:
             continue
-        candidates.append((reach[group], group, chain))
+        candidates.append((len(chains[chain]) == longest, reach[group], group, chain))
     if not candidates:
-        sys.exit("no spare group sits on a longest core chain")
-    return max(candidates)
+        sys.exit("no spare group sits on a core chain")
+    on_longest, reach, group, chain = max(candidates)
+    return reach, group, chain, not on_longest
 
 
 def net_statements(path):
@@ -172,7 +177,7 @@ def write_copy(path, out_path, removed, new_masters, dropped_nets, edits, new_ne
 
 def remove_group(args, design, masters, settings):
     connections, chains, position = scan_layout(design, masters, settings)
-    reach, group, chain = pick_group(design, masters, settings, chains, position)
+    reach, group, chain, unbalanced = pick_group(design, masters, settings, chains, position)
     cells = check.spare_groups(design)[0][group]
     flop = cells["flop"]
     label = f"{group[0]}_{group[1]}"
@@ -187,6 +192,8 @@ def remove_group(args, design, masters, settings):
     write_copy(args.good, args.bad, removed, {}, dropped, {scan_in: (set(), loads)}, [])
 
     print("spare count")
+    if unbalanced:
+        print("core chains balanced")
     if reach > check.SPARE_REACH:
         print("spare reach")
     print(f"group {label} removed: {len(removed)} cells, nets {', '.join(sorted(dropped))}; chain {chain} mended "
