@@ -1,8 +1,8 @@
 # Formal proofs for the mutants that the sign-off's bench leaves alive
 #
-# Targets keep the numbers of release 2.0's draw. Release 2.1's draw numbers
-# the two read stream mutants 14 (15 here) and 103 (102 here); 12 and 31 of
-# release 2.0 are not among release 2.1's survivors.
+# Targets keep the numbers of release 2.0's draw. Release 2.3's draw numbers
+# the two read stream mutants 14 (15 here) and 105 (102 here); 12 and 31 of
+# release 2.0 are not among release 2.3's survivors.
 #
 # make formal-mutants        every proof, each must pass
 # make formal-mutants-fails  each proof must fail on its bad input
