@@ -511,7 +511,7 @@ r30), 6,703 cells more than release 2.0. Release 2.2 changes only the
 frame's rule off the boundary and the service count, and synthesizes to
 67,543 cells with the same 13,294 flops (record r32). Release 2.3 changes
 only the request stage's view of the boundary after a quiet cycle and
-synthesizes to 65,918 cells with the same flops (record r33).
+synthesizes to 65,906 cells with the same flops (record r33).
 
 Credits and buffers
 -------------------
