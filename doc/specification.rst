@@ -1107,7 +1107,9 @@ Run                          Figure              What it checks
                                                  with none, one and two inputs idle (three
                                                  each) and egress credits back 1 to 4
                                                  cycles after beat 15, judged on every
-                                                 sending input;
+                                                 sending input, and one trial of random
+                                                 permutations with input 4 starting 32
+                                                 cycles after the others;
                                                  ``+test=full_rate_lists`` 112 such lists
                                                  (16, 48 and 48)
 ``+test=full_rate_ring``     worst input %       unicast within the senders' credits after
