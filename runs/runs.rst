@@ -6,7 +6,7 @@ commit 7153414 (run r09) and commit 7a86761 (run r13). Release 1.2 changed it
 by a patch applied to a copy (runs r21 to r24), and release 2.0 folds that
 patch into ``rtl/`` (runs r26 to r28). Release 2.1 changes the allocator
 (runs r29 to r31), release 2.2 changes its frame and service count (run r32), and release 2.3
-its boundary prediction (run r33). Each row is one run of the flow, at SS with the specification's uncertainty and
+its boundary prediction (runs r33 and r34). Each row is one run of the flow, at SS with the specification's uncertainty and
 5% derates unless the stage says otherwise. Slack is in ps and area is the
 standard-cell area from the stage's own report. A record of each run that
 decided something is beside this file. ``signoff.csv`` is generated: the
@@ -406,3 +406,13 @@ holds later runs within 2% of it.
      - 0 (router)
      - 16,392 (53%)
      - r33
+   * - r34
+     - quiet cycles predicted as boundaries in the request stage
+     - release sign-off of release 2.3 on the r33 layout
+     - +29.7 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 16,392 (53%)
+     - r34
