@@ -42,7 +42,7 @@ put the output arbiters in front of the request select in one cycle.
 Runs
 ----
 
-The testbench gained the issue's case and a sweep of 64 cases in
+The testbench gained the case above and a sweep of 64 cases in
 ``back_to_back``, 32 cases of withheld credits in ``credit``, nine short
 random-list trials in ``full_rate_random``, and ``full_rate_lists`` (112
 trials) and ``full_rate_lists_long`` (240 trials) with random lists of 2 to
@@ -151,7 +151,6 @@ of 47.2 GiB on the machine). The whole command took 69.8 minutes.
     SIGNOFF OPEN mfe_tile (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     fail drop/VDD: 5.3023 % (at most 3), 37.1 mV at g_buffer[1].u_buffer.u_macro (63.148, 79.584) [open: tool: ...]
     fail drop/VSS: 4.438 % (at most 3), 31.1 mV at g_buffer[5].u_buffer.u_macro (63.148, 31.68) [open: tool: ...]
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  mutants      2 of 2 items passed
             note: survivor 9 (all), 12 (all), 14 (all), 96 (control), 100 (control), 105 (control), 108 (control)
 
