@@ -68,13 +68,13 @@ module mfe_allocator #(
   logic [15:0] input_needs [16];
   logic [15:0] output_shared;
   logic [15:0] output_alone;
-  logic [2:0]  service [16];
+  logic signed [3:0] service [16];
   logic [1:0]  head_wait [16];
   logic [1:0]  absent [16];
-  logic [6:0]  weight [16];
+  logic [13:0] weight [16];
   logic [15:0] candidate_outputs [16];
   logic [15:0] behind_other [16];
-  logic [6:0]  output_weight [16];
+  logic [13:0] output_weight [16];
 
   // cell-time frame
   logic [3:0]  frame;
@@ -360,22 +360,24 @@ module mfe_allocator #(
   end
 
   // Service priority. Each input counts the cells it has started since the
-  // tile was last quiet (0 to 7), and whenever every input that sends has
+  // tile was last quiet (-7 to 7), and whenever every input that sends has
   // started one, all counts drop by one. Of the inputs that request one
   // output, those with the lowest count keep their request, so that an input
-  // that fell a cell behind the others at full load catches up.
+  // that fell behind the others at full load catches up.
   logic [15:0] served_some;
   logic        all_served;
 
   for (genvar i = 0; i < 16; i++) begin : g_served
-    assign served_some[i] = (service[i] != 3'd0) | (absent[i] == 2'd2);
+    assign served_some[i] = (service[i] > 4'sd0) | (absent[i] == 2'd2);
   end
 
   assign all_served = &served_some;
 
   // An input that has held no descriptor and streamed nothing through two
-  // boundaries of a busy tile is left out of the count, so that an idle link
-  // cannot hold the other counts at their ceiling.
+  // boundaries of a busy tile is left out of the rule, so that an idle link
+  // cannot hold the other counts at their ceiling. Its count drops with the
+  // others, below zero down to -7, so that the cells it missed still rank it
+  // behind them when it sends again.
   for (genvar i = 0; i < 16; i++) begin : g_absent
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -391,7 +393,7 @@ module mfe_allocator #(
   for (genvar i = 0; i < 16; i++) begin : g_weight
     logic lower;
 
-    assign lower = all_served & (service[i] != 3'd0);
+    assign lower = all_served & ((service[i] > 4'sd0) | ((absent[i] == 2'd2) & (service[i] != -4'sd7)));
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -399,7 +401,8 @@ module mfe_allocator #(
       end else if (tile_quiet & !(|grant_any)) begin
         service[i] <= '0;
       end else begin
-        service[i] <= service[i] + {2'b0, input_granted[i] && service[i] != 3'd7} - {2'b0, lower};
+        service[i] <= service[i] + $signed({3'b0, input_granted[i] && service[i] != 4'sd7})
+                                 - $signed({3'b0, lower});
       end
     end
 
@@ -415,8 +418,10 @@ module mfe_allocator #(
       end
     end
 
-    for (genvar level = 0; level < 7; level++) begin : g_level
-      assign weight[i][level] = (service[i] <= 3'(6 - level)) | (head_wait[i] == 2'd2);
+    // one level for each count from 6 down to -7; a count of 7 has none
+    for (genvar level = 0; level < 14; level++) begin : g_level
+      localparam logic signed [3:0] LIMIT = 4'(6 - level);
+      assign weight[i][level] = (service[i] <= LIMIT) | (head_wait[i] == 2'd2);
     end
   end
 
@@ -424,7 +429,7 @@ module mfe_allocator #(
     always_comb begin
       output_weight[o] = '0;
       for (int i = 0; i < 16; i++) begin
-        output_weight[o] = output_weight[o] | (weight[i] & {7{candidate_outputs[i][o]}});
+        output_weight[o] = output_weight[o] | (weight[i] & {14{candidate_outputs[i][o]}});
       end
     end
   end
