@@ -360,12 +360,14 @@ module mfe_allocator #(
   end
 
   // Service priority. Each input counts the cells it has started since the
-  // tile was last quiet (-7 to 7), and whenever every input that sends has
-  // started one, all counts drop by one. Of the inputs that request one
-  // output, those with the lowest count keep their request, so that an input
-  // that fell behind the others at full load catches up.
+  // tile was last quiet (-7 to 7). Whenever every input that sends is above
+  // zero, or any count is at 7, all counts drop by one, so that they keep
+  // their differences up to a spread of 14. Of the inputs that request one
+  // output, those with the lowest count keep their request, so that the
+  // others give way to an input that fell behind at full load.
   logic [15:0] served_some;
   logic        all_served;
+  logic        at_ceiling;
 
   for (genvar i = 0; i < 16; i++) begin : g_served
     assign served_some[i] = (service[i] > 4'sd0) | (absent[i] == 2'd2);
@@ -373,11 +375,17 @@ module mfe_allocator #(
 
   assign all_served = &served_some;
 
+  always_comb begin
+    at_ceiling = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      at_ceiling = at_ceiling | (service[i] == 4'sd7);
+    end
+  end
+
   // An input that has held no descriptor and streamed nothing through two
   // boundaries of a busy tile is left out of the rule, so that an idle link
-  // cannot hold the other counts at their ceiling. Its count drops with the
-  // others, below zero down to -7, so that the cells it missed still rank it
-  // behind them when it sends again.
+  // cannot hold the drops off. Its count still drops with the others, so the
+  // cells it missed rank it behind them when it sends again.
   for (genvar i = 0; i < 16; i++) begin : g_absent
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -393,7 +401,7 @@ module mfe_allocator #(
   for (genvar i = 0; i < 16; i++) begin : g_weight
     logic lower;
 
-    assign lower = all_served & ((service[i] > 4'sd0) | ((absent[i] == 2'd2) & (service[i] != -4'sd7)));
+    assign lower = (all_served | at_ceiling) & (service[i] != -4'sd7);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -401,13 +409,15 @@ module mfe_allocator #(
       end else if (tile_quiet & !(|grant_any)) begin
         service[i] <= '0;
       end else begin
-        service[i] <= service[i] + $signed({3'b0, input_granted[i] && service[i] != 4'sd7})
+        service[i] <= service[i] + $signed({3'b0, input_granted[i] && (service[i] != 4'sd7 || lower)})
                                  - $signed({3'b0, lower});
       end
     end
 
-    // A head that has waited through two boundaries ranks first whatever the
-    // count, so that the count cannot starve a cell.
+    // A head that has waited through two boundaries ranks as a count of 0, or
+    // by its own count where that is lower. It cannot be starved, because each
+    // input that keeps ranking ahead of it raises its own count by every cell
+    // it starts, and the drops lower every count alike.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         head_wait[i] <= '0;
@@ -421,7 +431,7 @@ module mfe_allocator #(
     // one level for each count from 6 down to -7; a count of 7 has none
     for (genvar level = 0; level < 14; level++) begin : g_level
       localparam logic signed [3:0] LIMIT = 4'(6 - level);
-      assign weight[i][level] = (service[i] <= LIMIT) | (head_wait[i] == 2'd2);
+      assign weight[i][level] = (service[i] <= LIMIT) | ((head_wait[i] == 2'd2) & (LIMIT >= 4'sd0));
     end
   end
 
