@@ -4,15 +4,16 @@ TB_BUILD ?= build/tb
 TB_TOP := mfe_tile_tb
 TB_PERIOD_NS ?= 0.909
 TB_RUNS ?= workload latency back_to_back multicast ring resets errors credit \
-           full_rate full_rate_random full_rate_ring full_rate_ring_idle table_updates \
-           full_rate_lists
+           full_rate full_rate_random full_rate_ring full_rate_ring_idle full_rate_behind \
+           table_updates full_rate_lists multicast_wait
 
 # Full-rate runs too long for the sign-off bench: the given start phases to
 # 100,000 cycles, 64 random start vectors and 64 permutation lists, 12
 # rounds of forced table updates, the two given permutation lists to
 # 99,000 cycles (63,000 with input 7 idle) and at every phase of input 7,
-# and 240 random lists of 2 to 64 permutations (48 with all inputs sending,
-# 96 each with one and two idle)
+# and 336 random lists of 2 to 64 permutations (48 with all inputs sending,
+# 96 each with one and two idle, 48 each with one input paused and one
+# input late)
 TB_LONG_RUNS ?= full_rate_long full_rate_random_long table_updates_long full_rate_ring_long \
                 full_rate_lists_long
 
