@@ -663,3 +663,53 @@ the change.
        ``+test=credit`` (withheld credits, 32 cases), ``full_rate_lists``
        and ``full_rate_lists_long`` at ``DESC_DEPTH`` 3, 4, 7 and 8, record
        r33.
+
+Release 2.4
+===========
+
+Release 2.4 mends the service count once more (T5). A reviewer who had no
+part in the change read the first form (commit 85384b3) with its text and
+ran cases through a model of the allocator with its descriptor queues behind
+modelled links. The allocator bench (``make allocator-sweep``) grew out of
+that model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - T5
+     - high
+     - The eight permutations of ``full_rate_behind`` in turn, every input
+       from T + 100, input 4 silent from T + 740 to T + 787, or starting at
+       T + 148 or T + 164: every input took 299 to 301 of 375 cells in each
+       window of 6,000 cycles (272 or 273 for T + 164). An input left out of
+       the count held it at 0 while the others dropped, so it came back
+       level with inputs several cells ahead of it.
+     - A left-out input's count drops with the others, below zero down to
+       -7 (specification, section Allocator, credits and ordering).
+     - ``full_rate_behind`` in the bench, the paused and late lists of
+       ``full_rate_lists`` and its long form, ``make allocator-sweep``.
+   * - R1
+     - high
+     - First form, depth 8, random permutations, input 6 about 58 cycles
+       late: heads of other inputs that had waited through two boundaries
+       ranked with -7 and outranked it for four cell times, no count
+       dropped, ten counts reached 7 and the tile settled at 77%. About one
+       late or paused input in 300 to 400 at depths 6 and 8. The same
+       ranking cost a multicast cell one cycle over its three cell times in
+       ``+test=multicast``.
+     - Every count drops when any count stands at 7, and a waiting head
+       ranks as a count of 0 or by its own count where that is lower.
+     - ``make allocator-sweep`` (8,400 trials at ``DESC_DEPTH`` 3 to 8),
+       ``+test=multicast``.
+   * - R2
+     - low
+     - The first form's text said that a returning input catches up. It
+       cannot start more than one cell a cell time, so the others give way.
+     - Text reworded.
+     - None (text).

@@ -424,6 +424,11 @@ those of the release before it.
   mended, so that waiting cells leave at the next frame boundary whatever
   the rest of the tile does. The pins, register map and port behaviour are
   release 2.1's.
+* Release 2.4 is a new layout with the service count mended, so that
+  permutation traffic comes back to full rate after an input pauses or
+  starts up to six cells after the others. The pins, register map and port
+  behaviour are release 2.1's. For test, the 16 counts have one flop more
+  each, so the chain lengths changed (CHAINS_PLACEHOLDER).
 
 Open items
 ==========

@@ -272,22 +272,35 @@ boundary's. The cost of this rule is that an output that ends a cell off the
 boundary while another input waits for it stays idle until the boundary, at
 most 15 cycles, once.
 
-Inputs can also fall out of step by a whole cell. Under permutation lists
+Inputs can also fall out of step by whole cells. Under permutation lists
 (every output wanted once per cell time) an input that is one cell ahead of
 the others collides in every cell time. Each input therefore counts the cells
-it has started since the tile was last quiet (0 to 7), and whenever every
-input that sends has started one, all counts drop by one. In the request
-stage, where several inputs ask for one output, only those with the lowest
-count keep that request, so an input that is ahead gives way and falls back
-into step. An input that has held no descriptor and streamed nothing through
-two boundaries of a busy tile does not send, and it is left out of that rule.
-Without this an idle link would hold every other count at its ceiling of 7,
-where the counts rank nothing. An input whose oldest descriptor has waited
-through two boundaries ranks with the lowest count, so the count cannot
-starve a cell. For the same reason an output that ends a cell is offered to
-every input in the request stage. A waiting input with a lower count then
-holds back a pair that would otherwise keep the output, and takes the output
-at the boundary. Round-robin decides among the inputs that keep their request.
+it has started since the tile was last quiet (-7 to 7). Whenever the count of
+every input that sends is above zero, and whenever any count stands at 7, all
+counts drop by one (none below -7), so the counts keep their differences up
+to a spread of 14. In the request stage, where several inputs ask for one
+output, only those with the lowest count keep that request, so an input that
+is ahead gives way and the tile falls back into step. An input that has held
+no descriptor and streamed nothing through two boundaries of a busy tile does
+not send, and it is left out of the first condition, because an idle link
+would otherwise hold every drop off. Its count still drops with the others,
+below zero. When it sends again it keeps its requests against the inputs that
+kept sending, and they give way to it until their counts have come down to
+its own. For example, an input that pauses for three cell times comes back
+with a count about three below the others. The range of the count bounds how
+far an input can fall behind and still be brought back into step. The tile
+is brought back from up to six cells (a pause or a late start of up to 96
+cycles) at every ``DESC_DEPTH``. From seven cells on some lists stay below
+full rate, and from eight cells on most do.
+
+An input whose oldest descriptor has waited through two boundaries ranks as
+a count of 0, or by its own count where that is lower, so the count cannot
+starve a cell. An input that keeps ranking ahead of it raises its own count
+with every cell it starts, while the waiting input starts none and the drops
+lower every count alike. For the same reason an output that ends a cell is
+offered to every input in the request stage. A waiting input with a lower
+count then holds back a pair that would otherwise keep the output, and takes
+the output at the boundary. Round-robin decides among the inputs that keep their request.
 
 An input may pass over its oldest descriptor without limit while none of the
 outputs that the descriptor still needs has a credit, so a stalled destination
@@ -300,8 +313,8 @@ held back by the frame. An output reserved for another input counts as
 without credit, as the reservation paragraph below says. An input that waits
 on its head meets the head's output at the next boundary at the latest. It
 gets the output there unless another input with a lower count, or one whose
-head has waited longer, asks for it too, and a head that has waited through
-two boundaries ranks first, so every cell is served. Passing over a head whose
+head has waited longer, asks for it too. A head that has waited through two
+boundaries ranks at least with a count of 0, so every cell is served. Passing over a head whose
 outputs are only busy would let an input that lost a collision at a boundary
 start a younger cell off the frame on an output that nobody took, and inputs
 would then not settle on distinct outputs after a disturbance.
@@ -1110,8 +1123,37 @@ Run                          Figure              What it checks
                                                  sending input, and one trial of random
                                                  permutations with input 4 starting 32
                                                  cycles after the others;
-                                                 ``+test=full_rate_lists`` 112 such lists
-                                                 (16, 48 and 48)
+                                                 ``+test=full_rate_lists`` 160 such lists
+                                                 (16, 48 and 48, then 24 with one input
+                                                 pausing 33 to 64 cycles once and 24 with
+                                                 one input starting 33 to 64 cycles late)
+``+test=full_rate_behind``   worst input %       unicast within the senders' credits, input
+                                                 ``i``'s ``n``-th cell to P[``n`` mod
+                                                 8][``i``], with P[0] = 0, 14, 4, 10, 13, 9,
+                                                 8, 1, 5, 11, 15, 2, 6, 12, 7, 3; P[1] = 6,
+                                                 11, 14, 15, 1, 13, 7, 10, 4, 12, 8, 9, 0,
+                                                 2, 5, 3; P[2] = 8, 14, 4, 7, 5, 2, 10, 11,
+                                                 0, 1, 12, 15, 13, 9, 6, 3; P[3] = 7, 11,
+                                                 13, 10, 12, 2, 0, 3, 6, 1, 5, 8, 14, 15, 9,
+                                                 4; P[4] = 13, 10, 11, 15, 4, 5, 8, 3, 7,
+                                                 14, 2, 6, 12, 1, 9, 0; P[5] = 12, 11, 13,
+                                                 4, 7, 5, 6, 10, 9, 3, 14, 8, 15, 0, 2, 1;
+                                                 P[6] = 12, 3, 1, 15, 4, 13, 11, 6, 5, 14,
+                                                 9, 8, 2, 0, 10, 7; P[7] = 12, 7, 0, 11, 5,
+                                                 1, 9, 3, 8, 15, 14, 6, 2, 10, 4, 13, every
+                                                 first beat 0 at T + 100: input 4 silent
+                                                 from T + 740 to T + 787, then input 4
+                                                 first at
+                                                 T + 148, then at T + 164, and 375 cells per
+                                                 input in each window of 6,000 cycles from
+                                                 3,000 to 15,000 after T; then two random
+                                                 lists with one input paused and two with
+                                                 one input late, 33 to 64 cycles. Input 3,
+                                                 then input 12, pauses 96 cycles before its
+                                                 cell 40 on the same list, judged from
+                                                 3,000 to 9,000. The sign-off bench makes
+                                                 these trials inside
+                                                 ``+test=full_rate_random``.
 ``+test=full_rate_ring``     worst input %       unicast within the senders' credits after
                                                  a core reset, input ``i``'s ``n``-th cell
                                                  to P[``n`` mod 2][``i``], with P[0] = 2,
@@ -1141,10 +1183,26 @@ windows as the figure ``<run>_worst_input_pct``. The long forms
 64 vectors and 64 lists, ``table_updates_long`` with 12 rounds and four
 windows each, ``full_rate_ring_long`` with both ring cases to 99,000 and
 63,000 cycles and input 7 at each of its 16 start phases, and
-``full_rate_lists_long`` with 240 random lists, 48 with all inputs sending
-and 96 each with one and two idle) are too long for the sign-off's bench
-and run by ``make -f tools/sim.mk bench-full-rate`` at ``DESC_DEPTH`` 3, 4,
-7 and 8.
+``full_rate_lists_long`` with 336 random lists, 48 with all inputs sending,
+96 each with one and two idle, and 48 each with one input paused or late
+by 33 to 64 cycles) are too long for the sign-off's bench and run by ``make
+-f tools/sim.mk bench-full-rate`` at ``DESC_DEPTH`` 3, 4, 7 and 8.
+
+The own run ``+test=multicast_wait`` times a multicast cell of input 0 to
+outputs 5 and 9 while other inputs keep both outputs busy with
+back-to-back cells, in seven arrangements at 16 offsets each, from its
+descriptor to the later copy, and prints the slowest as
+``multicast_wait_slowest_cycles``. It fails only if the cell is not served
+before the busy streams end, because the specification gives no bound for
+it.
+
+The allocator bench (``make allocator-sweep``) runs the allocator with its
+descriptor queues behind modelled links, a three-stage lookup and credits
+back 1 to 4 cycles after the cell, at ``DESC_DEPTH`` 3 to 8. At each depth
+it runs 300 random permutation workloads with one input 33 to 64 cycles
+late, 300 with one input pausing that long, 100 with two inputs pausing,
+and 300 each with one input 65 to 96 cycles late or paused, and every output
+must start a cell in each cell time from cycle 3,000 to 9,000.
 
 ``throughput_pct`` counts the cells whose beat 0 leaves any output from cell
 time 64 to cell time 400 (cycles 1,024 to 6,399), divides by 16 cells per cell
