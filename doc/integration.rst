@@ -136,15 +136,15 @@ it, and the chip's budget must leave the tile its 3%.
 
 The sign-off counts each buffer macro's Liberty power at the workload,
 about 5.3 mW, where the specification assumes 2.0 mW, and it can only add to
-that figure. On the routed layout of release 2.3 (run r33) it gives 5.30%
-(37.1 mV) on VDD and 4.44% (31.1 mV) on VSS, both at buffer macros. With
+that figure. On the routed layout of release 2.4 (run r35) it gives 5.29%
+(37.0 mV) on VDD and 4.50% (31.5 mV) on VSS, both at buffer macros. With
 every macro at the specification's power (2.0 mW for each 128x64, 1.5 mW
 for each 256x64) and the rest at the workload's power, our own check
-(``make ir-check``) gives 2.87% (20.1 mV) on VDD, at a clock leaf buffer at
-(108.3, 24.0) um, and 2.63% (18.4 mV) on VSS, at a clock trunk buffer at
-(47.5, 113.4) um. The same analysis at the sign-off's power reads at most
-0.013 mV less than the sign-off at any node above 14 mV (``make
-ir-correlate``, records r17, r19, r27, r30 and r33). So the tile meets its share at the specification's power, and
+(``make ir-check``) gives 2.84% (19.9 mV) on VDD, at buffer macro 1 at
+(63.1, 79.6) um, and 2.47% (17.3 mV) on VSS, at (123.4, 38.9) um. The same
+analysis at the sign-off's power reads at most 0.013 mV less than the
+sign-off at any node above 14 mV (``make ir-correlate``, records r17, r19,
+r27, r30, r33 and r35). So the tile meets its share at the specification's power, and
 the chip should plan for about 5.5% inside the
 tile if the macros draw their Liberty power.
 
@@ -159,15 +159,15 @@ the taps. Each SRAM clock pin has a clock gate of its own, enabled by its
 port's enable, and the gates of each quadrant share one SLVT buffer that
 stands beside the quadrant's tap and is fed from it, so the SRAMs are
 clocked somewhat ahead of the registers that drive their inputs (at SS the
-latest register at 326.8 ps in release 2.3). ``ring_clk`` (10 ns, 100 MHz, asynchronous to
+latest register at 315.5 ps in release 2.4). ``ring_clk`` (10 ns, 100 MHz, asynchronous to
 ``core_clk``) enters on the north edge and has a small tree of its own.
 
 ==============================  =============================  ==================
-Budget                          Limit                          Routed (run r33)
+Budget                          Limit                          Routed (run r35)
 ==============================  =============================  ==================
-``core_clk`` insertion delay    at most 350 ps, pin to         326.8 ps at SS
+``core_clk`` insertion delay    at most 350 ps, pin to         315.5 ps at SS
                                 register and SRAM clock pins
-``core_clk`` skew               at most 80 ps                  68.4 ps at SS
+``core_clk`` skew               at most 80 ps                  62.8 ps at SS
 setup uncertainty               3% of each period (27.3 ps
                                 core, 300 ps ring and shift)
 hold uncertainty                8 ps
@@ -246,16 +246,15 @@ flop of a chain. Clock gates open while ``scan_en`` is high.
 =============  ======================================  ============  ==========
 Chains         Ports                                   Clock         Length
 =============  ======================================  ============  ==========
-16 core        ``scan_in[15:0]``, ``scan_out[15:0]``   ``core_clk``  821 or 822
+16 core        ``scan_in[15:0]``, ``scan_out[15:0]``   ``core_clk``  822 or 823
                                                                      flops each
 1 ring         ``scan_in[16]``, ``scan_out[16]``       ``ring_clk``  217 flops
 =============  ======================================  ============  ==========
 
-The lengths are those of releases 2.1 and 2.3 and include the 64 spare
-flops, 62 on the core chains (none to eight on each in release 2.3) and two
-on the ring chain (release 1.0 and 1.1:
-804 or 805 and 215; release 1.2: 809 or 810 and 215; release 2.0: 813 or
-814 and 217). The chains are
+The lengths are those of release 2.4 and include the 64 spare flops, 62 on
+the core chains (none to eight on each) and two on the ring chain (release
+1.0 and 1.1: 804 or 805 and 215; release 1.2: 809 or 810 and 215; release
+2.0: 813 or 814 and 217; releases 2.1 and 2.3: 821 or 822 and 217). The chains are
 stitched by clock leaf once the clock tree is built, so the flop order
 changes from one layout to the next: take it from the release's
 ``mfe_tile.v``, not from an earlier release. Each
@@ -428,7 +427,8 @@ those of the release before it.
   permutation traffic comes back to full rate after an input pauses or
   starts up to six cells after the others. The pins, register map and port
   behaviour are release 2.1's. For test, the 16 counts have one flop more
-  each, so the chain lengths changed (CHAINS_PLACEHOLDER).
+  each, so the chain lengths changed (822 or 823 core flops, 217 on the
+  ring chain).
 
 Open items
 ==========

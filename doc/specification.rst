@@ -524,7 +524,10 @@ r30), 6,703 cells more than release 2.0. Release 2.2 changes only the
 frame's rule off the boundary and the service count, and synthesizes to
 67,543 cells with the same 13,294 flops (record r32). Release 2.3 changes
 only the request stage's view of the boundary after a quiet cycle and
-synthesizes to 65,906 cells with the same flops (record r33).
+synthesizes to 65,906 cells with the same flops (record r33). Release 2.4
+gives each service count a sign bit and ranks 14 levels instead of 7, and
+synthesizes to 69,017 cells (68,911 by the sign-off's count) with 13,310
+flops (record r35).
 
 Credits and buffers
 -------------------
@@ -959,6 +962,8 @@ Release    Core chains         Ring chain  Source
                                            spare flops
 2.1        821 or 822 flops    217 flops   record r30, with the allocator's frame
                                            and service counts
+2.4        822 or 823 flops    217 flops   record r35, with the service counts'
+                                           sign bits
 =========  ==================  ==========  =====================================
 
 The chains are stitched by location after placement and stitched again by

@@ -416,3 +416,23 @@ holds later runs within 2% of it.
      - 0 beyond stock classes (sign-off)
      - 16,392 (53%)
      - r34
+   * - r35
+     - service count signed, drops at the ceiling, guard as a count of 0
+     - synthesis to GDS and views, then the whole sign-off
+     - +41.5 (sign-off)
+     - 0
+     - +6.9 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 16,642 (55%)
+     - r35
+   * - r36
+     - service count signed, drops at the ceiling, guard as a count of 0
+     - release sign-off of release 2.4 on the r35 layout
+     - +41.5 (sign-off)
+     - 0
+     - +6.9 at FF (sign-off)
+     - 0
+     - 0 beyond stock classes (sign-off)
+     - 16,642 (55%)
+     - r36

@@ -6,19 +6,19 @@ mfe_tile,bench_full_rate_worst_input_pct,100
 mfe_tile,bench_latency_cycles,11
 mfe_tile,bench_table_updates_worst_input_pct,100
 mfe_tile,bench_throughput_pct,100
-mfe_tile,cell_area_um2,11166
+mfe_tile,cell_area_um2,11585.5
 mfe_tile,core_area_um2,30681
 mfe_tile,die_area_um2,32234.6
 mfe_tile,excepted_endpoints,282
 mfe_tile,exceptions,20
-mfe_tile,hold_slack_ns,0.006437
+mfe_tile,hold_slack_ns,0.006876
 mfe_tile,max_delays_ns,0.909
 mfe_tile,period_ns,0.909
-mfe_tile,power_mw,87.1177
-mfe_tile,setup_slack_ns,0.029747
-mfe_tile,synth_cells,65906
-mfe_tile,timed_endpoints,56643
-mfe_tile,wire_length_um,642477
+mfe_tile,power_mw,86.8116
+mfe_tile,setup_slack_ns,0.041469
+mfe_tile,synth_cells,69017
+mfe_tile,timed_endpoints,56707
+mfe_tile,wire_length_um,700841
 mfe_tile_eco1,bench_latency_cycles,11
 mfe_tile_eco1,bench_throughput_pct,100
 mfe_tile_eco1,cell_area_um2,10489.2
