@@ -104,3 +104,9 @@ bench-full-rate:
 	    TB_DESC_DEPTH=$$depth TB_RUNS="$(TB_LONG_RUNS)" || failed=1; \
 	done; \
 	exit $$failed
+
+# Allocator bench in the simulator, one trial a command with its plusargs
+# appended: $(call alloc_bench_command,FOLDER,DEPTH), where FOLDER holds the
+# file list files.f and the compile cache
+alloc_bench_command = poppy sim -f $(1)/files.f --top mfe_allocator_bench --timescale 1ns/1ps \
+	--seed 1 --threads 1 --cache $(1)/cache +define+DEPTH=$(2)
