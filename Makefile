@@ -145,11 +145,12 @@ ALLOC_BENCH_DIR ?= build/allocator_bench
 ALLOC_BENCH_RTL ?= rtl/mfe_allocator.sv
 ALLOC_BENCH_FILES = rtl/mfe_desc_queue.sv rtl/mfe_request_select.sv rtl/mfe_round_robin.sv tb/mfe_allocator_bench.sv
 ALLOC_BENCH_DEPTHS ?= 3 4 5 6 7 8
-ALLOC_SWEEP = python3 scripts/allocator_sweep.py --threads 4
+ALLOC_SWEEP = python3 scripts/allocator_sweep.py --threads 8
 
-alloc_bench_build = mkdir -p $(1) && { verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	--top-module mfe_allocator_bench +define+DEPTH=$(2) --Mdir $(1) -o sim $(3) $(ALLOC_BENCH_FILES) \
-	> $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }; }
+# Each folder gets its file list, and a first trial fills the compile cache
+# before the trials run side by side.
+alloc_bench_prepare = mkdir -p $(1) && printf '%s\n' $(3) $(ALLOC_BENCH_FILES) > $(1)/files.f \
+	&& { $(call alloc_bench_command,$(1),$(2)) > $(1)/first.log 2>&1 || { tail -n 20 $(1)/first.log; exit 1; }; }
 
 .PHONY: allocator-sweep allocator-sweep-fails
 
@@ -157,22 +158,23 @@ allocator-sweep:
 	@failed=0; \
 	for depth in $(ALLOC_BENCH_DEPTHS); do \
 	  dir=$(ALLOC_BENCH_DIR)/depth$$depth; \
-	  $(call alloc_bench_build,$$dir,$$depth,$(ALLOC_BENCH_RTL)); \
+	  $(call alloc_bench_prepare,$$dir,$$depth,$(ALLOC_BENCH_RTL)); \
 	  echo "DESC_DEPTH $$depth"; \
-	  $(ALLOC_SWEEP) --sim $$dir/sim --mode late --lag 33 64 --trials 300 --seed $$depth | tail -n 1 || failed=1; \
-	  $(ALLOC_SWEEP) --sim $$dir/sim --mode pause --lag 33 64 --trials 300 --seed $$depth | tail -n 1 || failed=1; \
-	  $(ALLOC_SWEEP) --sim $$dir/sim --mode two --lag 33 64 --trials 100 --seed $$depth | tail -n 1 || failed=1; \
-	  $(ALLOC_SWEEP) --sim $$dir/sim --mode late --lag 65 96 --trials 300 --seed $$depth | tail -n 1 || failed=1; \
-	  $(ALLOC_SWEEP) --sim $$dir/sim --mode pause --lag 65 96 --trials 300 --seed $$depth | tail -n 1 || failed=1; \
+	  $(ALLOC_SWEEP) --sim "$(call alloc_bench_command,$$dir,$$depth)" --mode late --lag 33 64 --trials 300 --seed $$depth | tail -n 1 || failed=1; \
+	  $(ALLOC_SWEEP) --sim "$(call alloc_bench_command,$$dir,$$depth)" --mode pause --lag 33 64 --trials 300 --seed $$depth | tail -n 1 || failed=1; \
+	  $(ALLOC_SWEEP) --sim "$(call alloc_bench_command,$$dir,$$depth)" --mode two --lag 33 64 --trials 100 --seed $$depth | tail -n 1 || failed=1; \
+	  $(ALLOC_SWEEP) --sim "$(call alloc_bench_command,$$dir,$$depth)" --mode late --lag 65 96 --trials 300 --seed $$depth | tail -n 1 || failed=1; \
+	  $(ALLOC_SWEEP) --sim "$(call alloc_bench_command,$$dir,$$depth)" --mode pause --lag 65 96 --trials 300 --seed $$depth | tail -n 1 || failed=1; \
 	done; \
 	exit $$failed
 
 # A copy whose left-out inputs keep their count at zero, as in release 2.3,
 # must fall short
 allocator-sweep-fails:
+	mkdir -p $(ALLOC_BENCH_DIR)/held
 	python3 tests/cases/allocator_held_count.py $(ALLOC_BENCH_DIR)/held/mfe_allocator.sv
-	@$(call alloc_bench_build,$(ALLOC_BENCH_DIR)/held,4,$(ALLOC_BENCH_DIR)/held/mfe_allocator.sv)
-	@$(ALLOC_SWEEP) --sim $(ALLOC_BENCH_DIR)/held/sim --mode late --lag 33 64 --trials 50 > $(ALLOC_BENCH_DIR)/held/sweep.log; \
+	@$(call alloc_bench_prepare,$(ALLOC_BENCH_DIR)/held,4,$(ALLOC_BENCH_DIR)/held/mfe_allocator.sv)
+	@$(ALLOC_SWEEP) --sim "$(call alloc_bench_command,$(ALLOC_BENCH_DIR)/held,4)" --mode late --lag 33 64 --trials 50 > $(ALLOC_BENCH_DIR)/held/sweep.log; \
 	status=$$?; tail -n 1 $(ALLOC_BENCH_DIR)/held/sweep.log; \
 	if [ $$status -eq 1 ]; then echo "allocator-sweep rejected the held count, as it must"; \
 	else echo "allocator-sweep did not reject the held count (exit $$status)"; exit 1; fi

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Full-rate sweep of one input behind the others, on the allocator bench.
 
-allocator_sweep.py --sim BINARY --trials N --lag LO HI [--mode late|pause|two] [--seed S]
+allocator_sweep.py --sim COMMAND --trials N --lag LO HI [--mode late|pause|two] [--seed S]
 
 Each trial is a random permutation workload (random permutations, or a
 repeating random list of 2 to 64), with none, one or two inputs idle and
@@ -15,6 +15,7 @@ trial gives no result line.
 import argparse
 import random
 import re
+import shlex
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -54,7 +55,7 @@ def main():
     trials = [scenario(rng, options.mode, *options.lag) for _ in range(options.trials)]
 
     def run(args):
-        result = subprocess.run([options.sim] + args, capture_output=True, text=True)
+        result = subprocess.run(shlex.split(options.sim) + args, capture_output=True, text=True)
         match = re.search(r"^RESULT output starts (\d+) of (\d+)", result.stdout, re.MULTILINE)
         return args, match
 
