@@ -109,4 +109,4 @@ bench-full-rate:
 # appended: $(call alloc_bench_command,FOLDER,DEPTH), where FOLDER holds the
 # file list files.f and the compile cache
 alloc_bench_command = poppy sim -f $(1)/files.f --top mfe_allocator_bench --timescale 1ns/1ps \
-	--seed 1 --threads 1 --cache $(1)/cache +define+DEPTH=$(2)
+	--seed 1 --threads 1 --build-threads 1 --cache $(1)/cache +define+DEPTH=$(2)
