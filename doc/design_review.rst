@@ -705,7 +705,7 @@ that model.
        ``+test=multicast``.
      - Every count drops when any count stands at 7, and a waiting head
        ranks as a count of 0 or by its own count where that is lower.
-     - ``make allocator-sweep`` (8,400 trials at ``DESC_DEPTH`` 3 to 8),
+     - ``make allocator-sweep`` (7,800 trials at ``DESC_DEPTH`` 3 to 8),
        ``+test=multicast``.
    * - R2
      - low

@@ -87,14 +87,21 @@ allocator.
      - 199 to 215 cycles (arrangement 6)
 
 The allocator bench (``make allocator-sweep``, the allocator and its
-descriptor queues behind modelled links) runs 8,400 trials at ``DESC_DEPTH``
+descriptor queues behind modelled links) runs 7,800 trials at ``DESC_DEPTH``
 3 to 8 with one input 33 to 96 cycles late or paused, or two inputs paused
 33 to 64 cycles: all reach full rate on release 2.4. ``make
 allocator-sweep-fails`` holds a left-out count at zero, as release 2.3
 does, and 19 of its 50 trials fall short. A sweep of 65 to 112 cycles at
 depth 3 found one late start of 98 cycles (a repeated list of seven
 permutations) short, and in the model short trials grow common from about
-120 cycles, so the specification gives six cells as the reach. With the
+120 cycles, so the specification gives six cells as the reach. The sweep then stopped at 96 cycles with
+300 trials each, and those trials ran on their own at every depth, so each
+of the 7,800 trials of ``make allocator-sweep`` ran, in two invocations
+(commit 0b57067's message counts the earlier 65-to-112 form). Those runs
+used a Verilator build of the bench. From commit 4a39472 the bench runs in
+the simulator that the own checks use, and ``make allocator-sweep`` there
+passed all 7,800 trials in one invocation, while ``make
+allocator-sweep-fails`` again found 19 of 50 short. With the
 first form's guard, lags of 97 to 128 cycles at depth 4 fell short in 59 of
 300 late starts, against 5 of 300 with the final form.
 
